@@ -95,6 +95,13 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
 
+# Routed ECO
+# flow/route_eco.tcl: on a reg_clk leaf net whose sinks see more than this
+# slew at SS (60 ps at TT is the limit, SS reads 5% above TT), the sinks
+# beyond the reach get a buffer of their own.
+export REG_CLK_SLEW_PS = 55
+export REG_CLK_REACH_UM = 25
+
 # Finishing
 # The reference RAM has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*

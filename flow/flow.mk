@@ -78,7 +78,8 @@ CTS_KEY := $(call STAGE_KEY,--section 'Clock tree' --value $(PLACE_KEY) \
   flow/cts_prepare.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/clock_report.tcl)
 GLOBAL_ROUTE_KEY := $(call STAGE_KEY,--section 'Global route' --value $(CTS_KEY) flow/route_prepare.tcl)
 ROUTE_KEY := $(call STAGE_KEY,--section 'Detailed route' --value $(GLOBAL_ROUTE_KEY) flow/detail_route_prepare.tcl)
-ECO_KEY := $(call STAGE_KEY,--value $(ROUTE_KEY) flow/route_eco.tcl flow/eco_extract.tcl flow/clock_report.tcl)
+ECO_KEY := $(call STAGE_KEY,--section 'Routed ECO' --value $(ROUTE_KEY) flow/route_eco.tcl flow/route_swap.tcl flow/swap_apply.tcl \
+  flow/eco_extract.tcl flow/clock_report.tcl)
 FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
 VIEWS_STAMP := $(FLOW_BUILD)/stamps/views-$(VIEWS_KEY)
@@ -191,13 +192,20 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log; exit 1; }
 	touch $@
 
-# Setup ECO on the routed database, by threshold swaps alone
-# It reads the filled database and writes the one that the final stage reads.
+# ECO on the routed database: a round of repair with new routing for the
+# nets that it changes, then threshold swaps that keep every wire. It reads
+# the filled database and writes the one that the final stage reads.
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run \
+	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log; exit 1; }
-	cat $(FLOW_REPORTS)/5_4_eco_slack_before.txt $(FLOW_REPORTS)/5_4_eco_slack_after.txt
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
+	SWAP_ODB=$(FLOW_RESULTS)/5_4_eco.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  openroad -no_init -no_splash -exit flow/swap_apply.tcl >> $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
+	cat $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_REPORTS)/5_5_swap_slack_after.txt
 	touch $@
 
 # Final database, netlist, parasitics, report and GDS
