@@ -232,7 +232,8 @@ it yet, and "Open" that the fault still stands.
        puts 55 ps into every arrival that STA reports.
      - Medium
      - The trunk has three levels (center, six branches and the taps) of
-       BUFx24 and BUFx16f, on M5 to M7 wires at twice the width and spacing.
+       BUFx24 and BUFx16f, on M5 to M7 wires at twice the spacing (three
+       times the minimum width on M6 and M7, the layer's own on M5).
        Insertion counts from the pin with the port's drive arc removed. The
        clock report takes the earliest arrival at the port net's loads off
        every figure and prints the figures with the driver too. The estimate

@@ -972,8 +972,11 @@ buffer. The reference RAM, with its 30 ps of internal delay, hangs behind a
 BUFx6f on a tap.
 
 The trunk nets (root, center, branch and tap) are routed on M5 to M7 at
-twice the normal width and spacing, under a non-default rule, and every
-other clock net is routed on M5 to M7 too. Before global route, clock wires
+twice the normal spacing under a non-default rule. Their width is three
+times the minimum on M6 and M7, since the kit's rules forbid an even
+multiple of it there, and the layer's own width on M5, where a wider jog
+breaks the layer's rectangle-only rule. Every other clock net is routed on
+M5 to M7 too. Before global route, clock wires
 are estimated with M6's resistance and capacitance, at the tree stage and in
 the preparation for global route alike, because the platform's clock
 estimate of 51 ohm/um is far above the 12 to 19 ohm/um of those layers.

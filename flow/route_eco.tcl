@@ -1,17 +1,14 @@
 # ECO round on the routed database
 
-# One round of repair on the extracted parasitics of the routed block, with
-# new routing only for the nets that it changes:
+# One round of repair on the extracted parasitics of the routed block,
+# after which the block is routed again:
 # - the far sinks of a reg_clk leaf net whose slew is near the limit given
 #   a buffer of their own;
 # - slew, capacitance and fanout repair, setup repair, then hold repair at
 #   both corners, and a delay cell of its own on each endpoint that repair
 #   leaves;
 # - legal placement of the new and changed cells with every other cell
-#   locked, new global routes for the changed nets only, and then a whole
-#   new detailed route: the detailed router, run on the changed nets
-#   alone, left 1,545 markers that no pass changed (shorts and end-of-line
-#   spacing against the wires it kept).
+#   locked, and a whole new global and detailed route of the block.
 # flow/route_swap.tcl then reads the 5_4_eco.odb that this round writes and
 # repairs setup once more on its extracted parasitics, by threshold swaps
 # that keep every wire.
@@ -229,13 +226,7 @@ foreach round {1 2 3 4 5 6} {
 
 # Legal placement of new and changed cells
 # Every other cell is locked while the legalizer runs, so that only the
-# changed cells move and the rest keep their wires. The global router
-# listens from here on; while repair runs, its parasitics would stand in
-# for the placement estimates (EST-0104). It routes on the layers and with
-# the adjustments of the global route stage.
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
+# changed cells move.
 set cells_repaired [cell_state $block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -250,10 +241,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# Changed cells and nets
-# A change of threshold voltage keeps the cell's pins, so its wires stay.
-# Every other changed net loses its wires, and a pin is joined to it again
-# so that the global router routes it.
+# Changed cells and nets, counted for the report
 proc footprint {master} { regsub {_ASAP7_75t_[A-Z]+$} $master "" }
 set changes [dict create cells_added 0 cells_removed 0 cells_resized 0 vt_swaps 0 cells_moved 0]
 set changed {}
@@ -284,21 +272,16 @@ dict for {name pins} [net_pins $block] {
   }
   if {!$dirty} continue
   lappend touched $net
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-puts "route_eco: [llength $touched] nets to route again"
+puts "route_eco: [llength $touched] nets changed"
 
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
-
-# Detailed route
-# Every signal and clock net loses its wires and the detailed router routes
-# the whole block from the global routes, with the route stage's settings.
+# Global and detailed route of the whole block
+# Routing only the changed nets failed twice: the detailed router stalled at
+# 1,545 markers against the wires that it kept, and the global router's
+# incremental mode, started after repair, knew none of the nets that repair
+# had made, so 100 of them got no global route. Every signal and clock net
+# therefore loses its wires, and the block is routed again from the start
+# with the settings of the global and detailed route stages.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -307,7 +290,12 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "route_eco: wires of $destroyed nets dropped for the detailed route"
+puts "route_eco: wires of $destroyed nets dropped"
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal M2-M7 -clock M5-M7
+pin_access
+global_route -congestion_report_file $reports/5_4_eco_congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 set drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -348,7 +336,7 @@ puts $report "hold_area_pct $share_before $share_after"
 dict for {key count} $changes { puts $report "$key - $count" }
 puts $report "reg_clk_leaf_nets_split - $reg_clk_split"
 puts $report "hold_mending_cells - $mended"
-puts $report "nets_routed_again - [llength $touched]"
+puts $report "nets_changed - [llength $touched]"
 puts $report "drc_violations - $violations"
 close $report
 puts [read_report $reports/5_4_eco.txt]

@@ -124,3 +124,60 @@ the RAMs, made it worse. The run took an hour. Two changes followed:
   clock-to-output stands as a miss, see the hand-off below);
 - after the changed nets' global routes, every wire is dropped and the
   whole block is routed again from the global routes, like the route stage.
+
+Routed ECO, second form: new global routes for the changed nets, whole detailed route (failed)
+------------------------------------------------------------------------------------------------
+
+The same round, with every wire dropped after the changed nets' global
+routes and the whole block routed again, reached 0 markers after seven
+passes (21,123 to 2,961, 1,730, 42, 10, 10 and 0), but 100 nets were left
+without wires::
+
+   route_eco: 100 nets without wires estimated from placement
+   Error: route_eco.tcl, 357 route_eco: nets are left unrouted
+
+Each was a net that repair had made (``net16340`` after a repair buffer,
+``net16390`` after ``hold16391`` and so on), with no global route: the
+global router's incremental mode, started after repair, knew none of them.
+
+Routed ECO, third form: whole global and detailed route (run eco-third)
+----------------------------------------------------------------------
+
+The round now drops every wire after legalization and runs the global-route
+stage's pin access and global route (0 overflow, 732,349 um) and then the
+detailed router with the route stage's settings, at 14 threads. Seven
+passes, 0 markers (21,021 to 2,850, 1,875, 54, 6, 6 and 0), 625,250 um of
+wire. The round's report (``5_4_eco.txt``), both sides from extracted
+parasitics::
+
+   item before after
+   slow_setup_wns_ps -145.7 -78.2
+   slow_setup_tns_ps -2967.0 -1185.2
+   fast_hold_wns_ps -7.2 -9.4
+   fast_hold_tns_ps -78.9 -9.4
+   max_slew_violations 283 99
+   hold_area_pct 2.78 3.15
+   cells_added - 381
+   cells_resized - 16
+   vt_swaps - 67
+   reg_clk_leaf_nets_split - 1
+   nets_changed - 802
+   drc_violations - 0
+
+Before routing, on placement estimates for the changed nets, setup read
++0.2 ps and hold +10.0 ps with no endpoint left for a delay cell of its
+own. The whole new route moved every net, so setup fell back to -78 ps and
+one hold endpoint came out at -9.4 ps (``u_ram_p2_h1.read_data[13]`` SI, a
+scan path). The slew count fell from 283 to 99 pins (all corners).
+
+Threshold swaps after the round (``flow/route_swap.tcl``,
+``flow/swap_apply.tcl``)::
+
+   route_swap: 90 threshold swaps listed, 2 resized cells left out
+   swap_apply: 90 cells swapped, every signal net keeps its wires
+   slow setup wns 0.1 tns 0.0
+   fast hold wns -9.4 tns -9.4
+
+In a lab run on the route stage's database without the round, the same
+swap pass listed 172 swaps and left setup at +0.2 ps and hold at -7.2 ps
+(78.9 ps in all at FF).
