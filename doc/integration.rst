@@ -126,7 +126,7 @@ their hold check cut by the constraints, so they show as cut on both sides.
 Accuracy of the timing models
 -----------------------------
 
-On the routed database of commit e17c724 the model check gave the
+On the release database (record Release 1.0) the model check gave the
 following.
 
 .. list-table::
@@ -137,11 +137,13 @@ following.
      - Setup and hold at inputs
      - Clock-to-output at outputs
    * - SS
-     - Within 0.5 ps of the flat block
-     - 46 ports outside the tolerance, the model up to 68 ps early
+     - Within the tolerance
+     - 15 of 1,700 port figures outside it (``reg_rdata``, ``program_out``),
+       the model up to 13.4 ps early
    * - FF
-     - Within 0.5 ps of the flat block
-     - 62 ports outside the tolerance, the model up to 44 ps early
+     - Within the tolerance
+     - 87 outside it (``reg_rdata``, ``program_out``, ``offset_center``),
+       the model up to 18.8 ps early
 
 The model leaves out the wire between an output's driver and its pin, and on
 ``scan_out`` it also left out a driver shared with a ``decoder_data``
@@ -323,10 +325,9 @@ A flop that is both gated and a port register appears in both groups. In
 at the port, because OpenSTA passes no clock through a kit clock gate whose
 test enable is held high. The tree is the same in both modes.
 
-At global route of the current layout (flow placement of commit 35c9cf7,
-tree-stage scripts of commit 8582f41) the clock figures were as follows.
-These are global-route estimates. The routed figures from the sign-off run
-are given in the README, section Status.
+On the release database (third pass, flow's final report, routed
+parasitics, late arrivals with the constraints' derates) the clock figures
+are as follows. The arrival tables of the hand-off give every group.
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +339,23 @@ are given in the README, section Status.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 272.5 to 341.9, mean 312.9
-     - 69.4 over flops
+     - 259.7 to 349.9, mean 302.6
+     - 90.2 over flops and RAM internal points (limit 80, open)
    * - ``core_clk``
      - FF
-     - 147.7 to 185.2
-     - 37.6 over flops, 55.6 with the RAM internal points
+     - 144.3 to 199.5, mean 167.8
+     - 55.2 over flops, 61.7 with the RAM internal points
    * - ``reg_clk``
      - SS
-     - 141.7 to 164.7
-     - 23.0
+     - 133.0 to 199.8, mean 140.3
+     - 66.8
+   * - ``reg_clk``
+     - FF
+     - 64.9 to 108.2, mean 70.4
+     - 43.3
+
+The seven ``reg_clk`` flops that arrive latest are the far sinks of one
+leaf net, which the routed ECO gave a buffer of their own.
 
 
 Port timing

@@ -16,3 +16,9 @@ place-second,35c9cf7,place,4,58739,-0.2,-0.2,,,,42842,52.5,second_pass_bins4.rst
 cts-designed,8582f41,cts,4,,-41.4,-80.2,10.0,,,42842,,second_pass_bins4.rst
 grt-designed,8582f41,global route,4,,-120.7,-6031.0,1.8,0,,42842,,second_pass_bins4.rst
 route-stopped,8582f41,detailed route,4,,,,,0,177,42842,,second_pass_bins4.rst
+route-second,2449d0e,detailed route,4,,,,,,0,42842,,signoff_second_bins4.rst
+eco-vt-second,b5bbb92,routed ECO,4,,0.2,0.0,,,,42842,,signoff_second_bins4.rst
+route-third,434a640,detailed route,4,,,,,,0,42842,,third_pass_bins4.rst
+eco-lab-incremental,uncommitted (before 434a640),routed ECO,4,,,,,,1545,42842,,third_pass_bins4.rst
+eco-third-unrouted,434a640,routed ECO,4,,,,,,0,42842,,third_pass_bins4.rst
+eco-third,31a05fd,routed ECO,4,,0.1,0.0,-9.4,0,0,42842,,third_pass_bins4.rst

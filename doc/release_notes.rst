@@ -1,0 +1,113 @@
+==========================
+Amla-RRE release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 of ``amla_rre`` is commit bfb0050: the RTL of commit df63e0c
+at ``NUM_BINS`` = 4, the flow of that commit and the routed database that
+it builds. It goes out from the best routed database of the project. **The
+block is not signed off**: the sign-off command's release run ended with
+SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail), and the whole sign-off run with SIGNOFF OPEN (25 checks pass; the same three open, each on the pending list)
+(record Release 1.0 in ``runs/``), and the own clock-report check fails. Every open item is listed below with
+its figure.
+
+Contents of the hand-off
+------------------------
+
+``make handoff`` builds the views from the final database into
+``build/handoff``. They are not committed: the commit above rebuilds them.
+The Amla-RRE integration notes describe each file, its checks and what
+integration must provide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``amla_rre.gds``
+     - Layout of the routed block (the reference RAM's cell is empty)
+   * - ``amla_rre.lef``
+     - Abstract: every signal pin on its layer and side, VDD and VSS on M8
+       and M9, obstructions over M1 to M7 and around the straps
+   * - ``amla_rre_ss.lib``, ``amla_rre_ff.lib``
+     - Liberty timing models at SS and FF, each written in a session of its
+       own from constraints without the driving cell
+   * - ``amla_rre.v``, ``amla_rre_pg.v``
+     - Final netlist without and with supply pins
+   * - ``amla_rre.spef``
+     - Parasitics of the routed block
+   * - ``amla_rre_func_ss.sdc`` and the other three of ``func``/``shift`` at
+       ``ss``/``ff``
+     - Stand-alone constraints with every number written out
+   * - ``amla_rre_pin_order.cfg``, ``amla_rre_pins.csv``
+     - The pin order and a table of every pin with its side, layer and
+       position
+   * - ``amla_rre_clock_func_ss.csv`` and the other three modes and corners
+     - Clock arrivals at SS and FF in both modes: each RAM internal clock
+       point, each clock-gate group, each port register group and the other
+       flops, earliest, latest and mean from the clock pin
+
+Checks of the hand-off on this release
+--------------------------------------
+
+``make handoff`` built every view above in the release's clean clone. Its
+checks:
+
+- LEF check: passes (1,228 pins, 1,266 shapes as in the database; VDD and
+  VSS on M8 and M9; M1 to M7 closed over the block; M8 and M9 free of
+  obstructions).
+- SDC check: passes for ``func`` and ``shift`` at SS and FF (each
+  stand-alone SDC reads cleanly and gives the project constraints' worst
+  setup and hold slack).
+- Model check: **fails** at both corners on clock-to-output, 15 of 1,700
+  port figures at SS and 87 at FF outside 5 ps or 2%, the model early by up
+  to 13.4 ps (SS) and 18.8 ps (FF). The model leaves out the wire from an
+  output's last cell to its pin. On these ports integration must use the
+  flat views (netlist, SPEF, stand-alone SDC) or add the miss that
+  ``build/handoff_work/model_check_ss.csv`` and ``model_check_ff.csv`` give
+  for the port.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` and in the README's targets table; the
+figures are from the release's ``make signoff`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Item
+     - Limit
+     - Release 1.0
+   * - Hold at FF (sign-off slack)
+     - 0 ps or better
+     - -9.4 ps on 2 endpoints, scan paths between plane RAM capture flops
+       (``u_ram_p1_h1.read_data[27]`` to ``u_ram_p2_h1.read_data[13]`` SI)
+   * - Clock-pin slew at TT (sign-off clocks)
+     - 60 ps
+     - 75.3 ps on 6 ``reg_clk`` pins of the register port
+   * - Data slew at SS (sign-off electrical)
+     - 320 ps
+     - 456 ps, 99 pins, on wire buffers after the read-capture flops (8 pins
+       at TT, 3 at FF)
+   * - Clock skew at SS (own clock report)
+     - 80 ps
+     - 90.2 ps over flops and RAM internal points; insertion 349.9 ps
+       against 350 ps
+   * - Timing model clock-to-output (own model check)
+     - 5 ps or 2%
+     - Misses: 15 of 1,700 port figures at SS (``reg_rdata`` and three ``program_out`` bits, the model up to 13.4 ps early) and 87 at FF (``reg_rdata``, ``program_out``, ``offset_center``, up to 18.8 ps early); setup and hold at the inputs match
+   * - RAM views
+     - \-
+     - Typical only: every figure through the RAMs, and the power and IR
+       figures, are estimates
+
+Everything else that the sign-off command judges passes on this release:
+function (bench, gate-level simulation, mutants, coverage, equivalence, RTL
+match, structure, crossings), placement, macros, supply grid, routing, DRC,
+LVS, parasitics, setup at every corner, port register skew, power and IR
+drop (2.13% of VDD at SS against 3%).
