@@ -101,6 +101,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
 # beyond the reach get a buffer of their own.
 export REG_CLK_SLEW_PS = 55
 export REG_CLK_REACH_UM = 25
+# Each output port's buffer that stands further than this from its pin is
+# moved next to the pin.
+export OUTPUT_BUFFER_REACH_UM = 5
 
 # Finishing
 # The reference RAM has no layout in the kit.

@@ -78,8 +78,11 @@ CTS_KEY := $(call STAGE_KEY,--section 'Clock tree' --value $(PLACE_KEY) \
   flow/cts_prepare.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/clock_report.tcl)
 GLOBAL_ROUTE_KEY := $(call STAGE_KEY,--section 'Global route' --value $(CTS_KEY) flow/route_prepare.tcl)
 ROUTE_KEY := $(call STAGE_KEY,--section 'Detailed route' --value $(GLOBAL_ROUTE_KEY) flow/detail_route_prepare.tcl)
-ECO_KEY := $(call STAGE_KEY,--section 'Routed ECO' --value $(ROUTE_KEY) flow/route_eco.tcl flow/route_swap.tcl flow/swap_apply.tcl \
+CI_LEGAL_KEY := $(call STAGE_KEY,--value $(GLOBAL_PLACE_KEY) flow/ci_legalize.tcl)
+ECO_ROUND_KEY := $(call STAGE_KEY,--section 'Routed ECO' --value $(ROUTE_KEY) flow/route_eco.tcl flow/eco_procs.tcl \
   flow/eco_extract.tcl flow/clock_report.tcl)
+ECO_MEND_KEY := $(call STAGE_KEY,--value $(ECO_ROUND_KEY) flow/route_mend.tcl)
+ECO_KEY := $(call STAGE_KEY,--value $(ECO_MEND_KEY) flow/route_swap.tcl flow/swap_apply.tcl)
 FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
 VIEWS_STAMP := $(FLOW_BUILD)/stamps/views-$(VIEWS_KEY)
@@ -90,6 +93,10 @@ PLACE_STAMP := $(FLOW_STAMPS)/place-$(PLACE_KEY)
 CTS_STAMP := $(FLOW_STAMPS)/cts-$(CTS_KEY)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
 ROUTE_STAMP := $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+CI_LEGAL_STAMP := $(FLOW_STAMPS)/cilegal-$(CI_LEGAL_KEY)
+CI_LEGAL_ODB := $(FLOW_BUILD)/ci/3_3_legal.odb
+ECO_ROUND_STAMP := $(FLOW_STAMPS)/ecoround-$(ECO_ROUND_KEY)
+ECO_MEND_STAMP := $(FLOW_STAMPS)/ecomend-$(ECO_MEND_KEY)
 ECO_STAMP := $(FLOW_STAMPS)/eco-$(ECO_KEY)
 FINAL_STAMP := $(FLOW_STAMPS)/final-$(FINAL_KEY)
 NAMED_KEY := $(call STAGE_KEY,--value $(FINAL_KEY) flow/net_names.tcl)
@@ -184,28 +191,53 @@ $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP)
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-global-route.log; exit 1; }
 	touch $@
 
+# The global placement made legal, for the floorplan rules in CI
+$(CI_LEGAL_STAMP): $(GLOBAL_PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/cilegal-*
+	mkdir -p $(dir $(CI_LEGAL_ODB))
+	$(ORFS) CI_IN_ODB=$(abspath $(EARLY_ODB)) CI_OUT_ODB=$(abspath $(CI_LEGAL_ODB)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-ci-legal.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-ci-legal.log; exit 1; }
+	touch $@
+
 # Detailed route and filler cells
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log; exit 1; }
 	touch $@
 
-# ECO on the routed database: a round of repair with new routing for the
-# nets that it changes, then threshold swaps that keep every wire. It reads
-# the filled database and writes the one that the final stage reads.
-$(ECO_STAMP): $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+# ECO on the routed database, in three steps, each with its own stamp:
+# a round of repair followed by a whole new global and detailed route
+# (flow/route_eco.tcl), a mending round with new routes for the nets that it
+# changes alone (flow/route_mend.tcl), then threshold swaps that keep every
+# wire (flow/route_swap.tcl chooses them, flow/swap_apply.tcl makes them).
+# It reads the filled database and writes the one that the final stage reads.
+$(ECO_ROUND_STAMP): $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log; exit 1; }
+	cat $(FLOW_REPORTS)/5_4_eco.txt
+	touch $@
+
+$(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
+	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl run \
+	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log; exit 1; }
+	cat $(FLOW_REPORTS)/5_4_mend.txt
+	touch $@
+
+$(ECO_STAMP): $(ECO_MEND_STAMP)
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
-	SWAP_ODB=$(FLOW_RESULTS)/5_4_eco.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
+	SWAP_ODB=$(FLOW_RESULTS)/5_4_mend.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  openroad -no_init -no_splash -exit flow/swap_apply.tcl >> $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
-	cat $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_REPORTS)/5_5_swap_slack_after.txt
+	cat $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_REPORTS)/5_4_mend.txt $(FLOW_REPORTS)/5_5_swap_slack_after.txt
 	touch $@
 
 # Final database, netlist, parasitics, report and GDS

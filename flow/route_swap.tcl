@@ -9,7 +9,7 @@
 # nets were left open so in the second pass). So this session only writes
 # the list of swaps, and flow/swap_apply.tcl makes them on the routed
 # database in a session of its own, where the database alone is loaded. A
-# swap that sizes a cell to another width is left out. Reads 5_4_eco.odb
+# swap that sizes a cell to another width is left out. Reads 5_4_mend.odb
 # and its SPEF; writes 5_5_swaps.txt.
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -17,7 +17,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $flow_dir/clock_report.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set input 5_4_eco
+set input 5_4_mend
 read_db $::env(RESULTS_DIR)/$input.odb
 source $::env(LAYER_PARASITICS_FILE)
 read_spef -corner slow $::env(RESULTS_DIR)/$input.spef
