@@ -12,10 +12,10 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-.PHONY: help ci ci-layout model-test cases cases-check function early floorplan-check signoff
+.PHONY: help ci ci-layout model-test cases cases-check function early floorplan-check floorplan-check-early signoff
 
 help:
-	@echo "make ci          what CI runs: model tests, cases, bench, flow through placement, early sign-off, floorplan rules, global-placement checks"
+	@echo "make ci          what CI runs: model tests, cases, bench, flow through global placement, early sign-off, floorplan rules, global-placement checks"
 	@echo "make function    signoff lock, design, bench, mutants and coverage on the RTL"
 	@echo "make place       synthesis, floorplan and placement (build/flow)"
 	@echo "make signoff     the whole sign-off run, then the own checks and the hand-off views"
@@ -46,19 +46,25 @@ function:
 early: $(EARLY_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) -j 4 --out $(BUILD)/signoff/early
 
-# The keep-out rules need a legal placement
+# The keep-out rules need a legal placement: the flow's placed database
+# (make signoff), and the global placement made legal without the placement
+# stage's repair (CI)
 floorplan-check: $(PLACED_ODB)
 	$(PYTHON_EXE) flow/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk --pins flow/pin_order.cfg \
 	  --core-size $(FROZEN_CORE)
 
-# The function checks run beside the flow through placement, each with its
-# thread count pinned (4 and 8).
+floorplan-check-early: $(CI_LEGAL_STAMP)
+	$(PYTHON_EXE) flow/check_floorplan.py --odb $(CI_LEGAL_ODB) --config flow/config.mk --pins flow/pin_order.cfg \
+	  --core-size $(FROZEN_CORE)
+
+# The function checks run beside the flow through global placement, each
+# with its thread count pinned (4 and 8).
 ci: model-test cases-check
 	$(MAKE) --no-print-directory -j 2 function ci-layout
 
 ci-layout:
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory floorplan-check-early
 	$(MAKE) --no-print-directory global-place-check
 
 # The whole flow first; the own checks and the views follow even when the command fails, and any failing fails
@@ -66,5 +72,6 @@ signoff: $(NAMED_STAMP)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/amla_rre || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
