@@ -105,6 +105,14 @@ export REG_CLK_REACH_UM = 25
 # moved next to the pin.
 export OUTPUT_BUFFER_REACH_UM = 5
 
+# Routed ECO, mending round
+# flow/route_mend.tcl: a net over the slew limit on extracted parasitics that
+# repair_design leaves gets one buffer of this kind for each span on the way
+# to its loads beyond the reach.
+export SLEW_MEND_REACH_UM = 15
+export SLEW_MEND_SPAN_UM = 30
+export SLEW_MEND_BUFFER = BUFx6f_ASAP7_75t_R
+
 # Finishing
 # The reference RAM has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*

@@ -7,8 +7,10 @@
 # changed), and 99 pins came out over the slew limit. This round reads the
 # 5_4_eco.odb that the whole route wrote, with its extracted parasitics,
 # and mends what is left:
-# - slew, capacitance and fanout repair, then hold repair at both corners,
-#   and a delay cell of its own on each endpoint that repair leaves;
+# - slew, capacitance and fanout repair, buffers along each net that is
+#   over the slew limit on the extracted parasitics and that repair left
+#   alone, then hold repair at both corners, and a delay cell of its own on
+#   each endpoint that repair leaves;
 # - legal placement of the new and changed cells with every other cell
 #   locked;
 # - new global and detailed routes for the changed nets alone, every other
@@ -55,6 +57,28 @@ report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_c
   > $reports/5_4_mend_hold_before.txt
 report_check_types -max_slew -violators > $reports/5_4_mend_slew_before.txt
 
+# Nets over the slew limit on the extracted parasitics
+# repair_design judges a net on its placement estimate, which for a long
+# net from a read-capture flop in a pin channel reads well under what the
+# extracted wire gives: in the first form of this round, 20 pins stayed
+# over the limit (up to 455 ps against 320 ps) on nets that it left alone.
+# Each net with a pin over the limit here is noted by name, from the timer's
+# own list of violators, before any repair.
+set slew_nets {}
+set slew_list $reports/5_4_mend_slew_before.txt
+foreach line [split [read_report $slew_list] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} continue
+  set split [string last / $name]
+  if {$split < 0} continue
+  set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "route_mend: no instance $inst_name in the slew list" }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_mend: no net on $name" }
+  dict set slew_nets [[$iterm getNet] getName] 1
+}
+puts "route_mend: [dict size $slew_nets] nets over the slew limit on extracted parasitics"
+
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
@@ -62,6 +86,68 @@ global_route -start_incremental
 # Slew, capacitance and hold
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design_helper
+
+# Each noted net that repair_design left as it was gets buffers along its
+# way to its far loads (those beyond SLEW_MEND_REACH_UM of the driver): one
+# buffer for each SLEW_MEND_SPAN_UM of the distance from the driver to their
+# centroid, evenly spaced, the farthest driving the far loads.
+set pins_repaired [net_pins $block]
+set slew_buffers 0
+set slew_left {}
+set dbu [$block getDbUnitsPerMicron]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+foreach name [dict keys $slew_nets] {
+  if {![dict exists $pins_repaired $name] || [dict get $pins_repaired $name] ne [dict get $pins_before $name]} continue
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} { lappend slew_left $name; continue }
+  set driver {}
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    if {[get_property $pin direction] eq "output"} { set driver $iterm } else { lappend loads [list $pin $iterm] }
+  }
+  if {$driver eq {}} { lappend slew_left $name; continue }
+  lassign [pin_center $driver] dx dy
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [pin_center $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $::env(SLEW_MEND_REACH_UM) * $dbu} continue
+    lappend far $pin
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {[llength $far] == 0} { lappend slew_left $name; continue }
+  set fx [expr {$sx / [llength $far]}]
+  set fy [expr {$sy / [llength $far]}]
+  set span [expr {(abs($fx - $dx) + abs($fy - $dy)) / $dbu}]
+  set count [expr {max(1, int(ceil($span / $::env(SLEW_MEND_SPAN_UM))) - 1)}]
+  set targets $far
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set f [expr {double($k) / ($count + 1)}]
+    set x [expr {($dx + $f * ($fx - $dx)) / $dbu}]
+    set y [expr {($dy + $f * ($fy - $dy)) / $dbu}]
+    set before [get_pins -of_objects $sta_net]
+    insert_buffer -buffer_cell $::env(SLEW_MEND_BUFFER) -net $sta_net -load_pins $targets \
+      -location [list $x $y] -buffer_name slew_mend_$slew_buffers -net_name slew_mend_${slew_buffers}_net
+    incr slew_buffers
+    # The new buffer's input is the one pin on the net that was not there.
+    set targets {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[lsearch -exact $before $pin] < 0} { lappend targets $pin }
+    }
+    if {[llength $targets] != 1} { error "route_mend: no single new buffer input on $name" }
+  }
+  puts "route_mend: $name, [llength $far] far loads [format %.0f $span] um away, $count buffers"
+}
+puts "route_mend: $slew_buffers buffers on [dict size $slew_nets] noted nets; not buffered here: [llength $slew_left] [lrange $slew_left 0 9]"
+
 repair_timing_helper -hold
 set mended [mend_hold $block hold_mend route_mend]
 
@@ -113,7 +199,8 @@ report_check_types -max_slew -violators > $reports/5_4_mend_slew_after.txt
 
 write_round_report $reports/5_4_mend.txt $reports/5_4_mend_slack_before.txt $reports/5_4_mend_slack_after.txt \
   $reports/5_4_mend_hold_cells_before.txt $reports/5_4_mend_hold_cells.txt $limits_before $limits_after $changes \
-  [dict create hold_mending_cells $mended nets_changed [llength $touched] drc_violations $violations]
+  [dict create slew_buffers $slew_buffers slew_nets_left [llength $slew_left] hold_mending_cells $mended \
+    nets_changed [llength $touched] drc_violations $violations]
 
 if {$violations > 0} { error "route_mend: $violations routing violations, see $drc_report" }
 if {![design_is_routed]} { error "route_mend: nets are left unrouted" }
