@@ -105,7 +105,7 @@ export REG_CLK_REACH_UM = 25
 # moved next to the pin.
 export OUTPUT_BUFFER_REACH_UM = 5
 
-# Routed ECO, mending round
+# Routed ECO mending round
 # flow/route_mend.tcl: a net over the slew limit on extracted parasitics that
 # repair_design leaves gets one buffer of this kind for each span on the way
 # to its loads beyond the reach.

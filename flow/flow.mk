@@ -81,7 +81,7 @@ ROUTE_KEY := $(call STAGE_KEY,--section 'Detailed route' --value $(GLOBAL_ROUTE_
 CI_LEGAL_KEY := $(call STAGE_KEY,--value $(GLOBAL_PLACE_KEY) flow/ci_legalize.tcl)
 ECO_ROUND_KEY := $(call STAGE_KEY,--section 'Routed ECO' --value $(ROUTE_KEY) flow/route_eco.tcl flow/eco_procs.tcl \
   flow/eco_extract.tcl flow/clock_report.tcl)
-ECO_MEND_KEY := $(call STAGE_KEY,--section 'Routed ECO, mending round' --value $(ECO_ROUND_KEY) flow/route_mend.tcl)
+ECO_MEND_KEY := $(call STAGE_KEY,--section 'Routed ECO mending round' --value $(ECO_ROUND_KEY) flow/route_mend.tcl)
 ECO_KEY := $(call STAGE_KEY,--value $(ECO_MEND_KEY) flow/route_swap.tcl flow/swap_apply.tcl)
 FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
