@@ -222,9 +222,9 @@ it yet, and "Open" that the fault still stands.
        global route. Sign-off's clocks group (port_skew).
      - Tree stage and global route met skew at both corners (runs
        cts-designed and grt-designed). Routed release database (record
-       Release 1.0): sign-off's port_skew passes; the own clock report
-       misses at SS with 90.2 ps of skew (FF 61.7 ps with the RAM points).
-       Open
+       Release 1.1): sign-off's port_skew passes (38.1 ps); the own clock
+       report misses at SS with 81.1 ps of skew (FF 65.1 ps with the RAM
+       points; 90.2 ps at SS in release 1.0). Open
    * - R14
      - The insertion estimate took 25 ps for the root, 35 ps a trunk level
        and 25 ps a leaf level. With the first pass's measured 43 ps for a
@@ -245,8 +245,8 @@ it yet, and "Open" that the fault still stands.
        and after global route, printing insertion with and without the
        port's driver.
      - Global route: 342 ps at SS from the pin (run grt-designed). Routed
-       release database: 349.9 ps at SS, within the 350 ps limit (record
-       Release 1.0)
+       release database: 339.0 ps at SS, within the 350 ps limit (record
+       Release 1.1; 349.9 ps in release 1.0)
    * - R15
      - The static drop at the reference RAM was 3.23% (20.3 mV against 18.9
        mV), and its grid was left as it was. It draws about 4.3 uW per um2
@@ -258,8 +258,8 @@ it yet, and "Open" that the fault still stands.
        M7 straps at a 4.0 um pitch over it join M6 to M8. The core grid's
        pins are on M8 and M9.
      - Sign-off's ir check at SS, with the memory team's power estimates.
-     - Passes: 2.13% (13.4 mV) on the release database (record Release
-       1.0)
+     - Passes: 2.14% (13.5 mV) on the release database (record Release
+       1.1)
    * - R16
      - The middle of the south edge (die x 130 um) lies over the sixth south
        RAM, which is flush with the core edge. The root buffer cannot stand
@@ -294,8 +294,9 @@ it yet, and "Open" that the fault still stands.
        (L8).
      - The clock report and the own clock-report check at the tree stage
        and after global route (skew limit 80 ps).
-     - Open. 73 ps at the tree stage and 69 ps at global route, but 90.2
-       ps on the routed release database (record Release 1.0)
+     - Open. 73 ps at the tree stage and 69 ps at global route, but 81.1
+       ps on the routed release database (record Release 1.1; 90.2 ps in
+       release 1.0)
    * - R19
      - A RAM's internal delay is fixed, while the gate and leaf delays that
        put its pin ahead of the flops shrink from about 75 ps at SS to 37
@@ -306,10 +307,9 @@ it yet, and "Open" that the fault still stands.
        cells.
      - Sign-off's slack check (hold at FF). The own hold-buffer check
        (limit 10% of cell area).
-     - Open in the tree. On the release database hold at every RAM input
-       is met at FF; the two hold misses left are scan paths between
-       capture flops. Hold cells take 3.15% of the cell area (record
-       Release 1.0)
+     - Open in the tree. On the release database hold is met at every
+       endpoint at FF (+7.3 ps), the RAM inputs included. Hold cells take
+       3.20% of the cell area (record Release 1.1)
    * - R20
      - A plane RAM clock pin (25 fF) counts as one load, like a 2 fF gate
        pin, when the taps are formed. A tap that takes RAM pins runs late,

@@ -126,36 +126,20 @@ their hold check cut by the constraints, so they show as cut on both sides.
 Accuracy of the timing models
 -----------------------------
 
-On the release database (record Release 1.0) the model check gave the
-following.
+On the release database (record Release 1.1) the model check passes at both
+corners: every port figure is within the tolerance, the largest difference
+being clock-to-output on ``program_out[11]``, the model 5.2 ps early at SS
+(flat 544.1 ps, 2% = 10.9 ps) and 5.9 ps early at FF (flat 323.0 ps, 2% =
+6.5 ps). Setup and hold at the inputs agree within 0.5 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Corner
-     - Setup and hold at inputs
-     - Clock-to-output at outputs
-   * - SS
-     - Within the tolerance
-     - 15 of 1,700 port figures outside it (``reg_rdata``, ``program_out``),
-       the model up to 13.4 ps early
-   * - FF
-     - Within the tolerance
-     - 87 outside it (``reg_rdata``, ``program_out``, ``offset_center``),
-       the model up to 18.8 ps early
-
-The model leaves out the wire between an output's driver and its pin, and on
-``scan_out`` it also left out a driver shared with a ``decoder_data``
-output. The scan ports are now buffered after the chains are stitched, so
-``scan_out`` has a driver of its own, but the wire from a driver to its pin
-is still missing from the model. The model is therefore optimistic on
-outputs whose last cell sits away from the pin. On those ports integration
-must use the flat figures (netlist, SPEF and stand-alone SDC) or add a
-margin of at least the miss that the model check reports for the port. The
-check lists every port in ``build/handoff_work/model_check_ss.csv`` and
-``model_check_ff.csv``. Its figures on the release database are given in
-the README, section Status, and in the run records.
+The model leaves out the wire between an output's last cell and its pin.
+The routed ECO therefore puts each output port's buffer next to its pin, so
+that wire is short and the longer wire lies ahead of the buffer, inside the
+model. In release 1.0 the buffers stood beside their registers (up to 147
+um from the pin) and the model was up to 13.4 ps (SS) and 18.8 ps (FF)
+early on ``reg_rdata``, ``program_out`` and ``offset_center``. The check
+lists every port in ``build/handoff_work/model_check_ss.csv`` and
+``model_check_ff.csv``.
 
 
 Pins and layers
@@ -325,9 +309,9 @@ A flop that is both gated and a port register appears in both groups. In
 at the port, because OpenSTA passes no clock through a kit clock gate whose
 test enable is held high. The tree is the same in both modes.
 
-On the release database (third pass, flow's final report, routed
-parasitics, late arrivals with the constraints' derates) the clock figures
-are as follows. The arrival tables of the hand-off give every group.
+On the release database (release 1.1, fourth pass, flow's final report,
+routed parasitics, late arrivals with the constraints' derates) the clock
+figures are as follows. The arrival tables of the hand-off give every group.
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +323,24 @@ are as follows. The arrival tables of the hand-off give every group.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 259.7 to 349.9, mean 302.6
-     - 90.2 over flops and RAM internal points (limit 80, open)
+     - 257.9 to 339.0, mean 300.6
+     - 81.1 over flops and RAM internal points (limit 80, open)
    * - ``core_clk``
      - FF
-     - 144.3 to 199.5, mean 167.8
-     - 55.2 over flops, 61.7 with the RAM internal points
+     - 143.0 to 191.7, mean 166.0
+     - 48.7 over flops, 65.1 with the RAM internal points
    * - ``reg_clk``
      - SS
-     - 133.0 to 199.8, mean 140.3
-     - 66.8
+     - 133.5 to 181.6, mean 141.2
+     - 48.1
    * - ``reg_clk``
      - FF
-     - 64.9 to 108.2, mean 70.4
-     - 43.3
+     - 65.3 to 93.1, mean 70.6
+     - 27.8
 
-The seven ``reg_clk`` flops that arrive latest are the far sinks of one
-leaf net, which the routed ECO gave a buffer of their own.
+The seven ``reg_clk`` flops of the register port that stood furthest from
+their leaf buffer hang on a buffer of their own, which the routed ECO placed
+among them (in release 1.0 only one of them had moved to it).
 
 
 Port timing
@@ -449,7 +434,8 @@ estimate. That covers the RAM read and write paths, the RAM internal clock
 points in the arrival tables and the model arcs through the RAMs. The power
 and IR figures use the memory team's power estimate and are estimates too.
 
-The block is not signed off. Each open miss stands in ``signoff/pending``
-with its figure and cause, and the targets table in the README, section
-Status, gives the measured figure against every limit. Integration should
-read both before it relies on the timing, clock or power figures above.
+Release 1.1 is signed off by the sign-off command (SIGNOFF PASS). One of the
+project's own checks stays open and stands in ``signoff/pending``: the
+clock report's skew at SS, 81.1 ps against 80 ps over the flops and RAM
+internal points. The targets table in the README, section Status, gives
+the measured figure against every limit.

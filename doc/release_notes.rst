@@ -2,6 +2,53 @@
 Amla-RRE release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 of ``amla_rre`` is commit 14711ea: the RTL of commit df63e0c at
+``NUM_BINS`` = 4, the flow of that commit and the routed database that it
+builds. Against release 1.0 it changes only the routed ECO (record Fourth
+pass at four bins): the output port buffers stand next to their pins, the
+far ``reg_clk`` sinks of the register port have a buffer of their own, and
+a mending round repairs slew and hold on the extracted parasitics with new
+routes for its changed nets alone. The sign-off command signs it
+off: the whole sign-off run ended with SIGNOFF PASS (28 checks pass) and
+the release run with SIGNOFF PASS (29 checks pass) (record Release 1.1 in
+``runs/``). One of the project's own checks fails, the clock report's skew
+at SS (below).
+
+The hand-off has the same contents as in release 1.0 (below). Its checks on
+this release: the LEF check and the SDC check pass, and the model check
+now passes at both corners (every one of 1,698 timed port figures within
+5 ps or 2%; the largest difference is clock-to-output on
+``program_out[11]``, the model 5.2 ps early at SS and 5.9 ps at FF).
+
+Open item
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Item
+     - Limit
+     - Release 1.1
+   * - Clock skew at SS (own clock report)
+     - 80 ps
+     - 81.1 ps over flops and RAM internal points, set by the four flops
+       behind ``clock_match_39`` (257.9 ps; the next group at 262.7 ps, the
+       latest flop at 339.0 ps). Insertion 339.0 ps against 350 ps.
+       Sign-off's own skew figure is 73.1 ps.
+   * - RAM views
+     - \-
+     - Typical only: every figure through the RAMs, and the power and IR
+       figures, are estimates
+
+Setup at SS passes by 0.06 ps. Closed since release 1.0: hold at FF (-9.4
+to +7.3 ps), data slew at SS (99 pins over to none), ``reg_clk`` clock-pin
+slew at TT (75.3 to 46.3 ps), the model check (15 and 87 port figures
+outside the tolerance to none).
+
 Release 1.0
 ===========
 

@@ -22,3 +22,7 @@ route-third,434a640,detailed route,4,,,,,,0,42842,,third_pass_bins4.rst
 eco-lab-incremental,uncommitted (before 434a640),routed ECO,4,,,,,,1545,42842,,third_pass_bins4.rst
 eco-third-unrouted,434a640,routed ECO,4,,,,,,0,42842,,third_pass_bins4.rst
 eco-third,31a05fd,routed ECO,4,,0.1,0.0,-9.4,0,0,42842,,third_pass_bins4.rst
+eco-fourth,3fc54f1,routed ECO,4,,-99.8,-1910.9,-5.2,0,0,42842,,fourth_pass_bins4.rst
+mend-fourth-a,3fc54f1,routed ECO mending round,4,,0.1,0.0,7.2,,0,42842,,fourth_pass_bins4.rst
+mend-fourth,a8edbcf,routed ECO mending round,4,,0.1,0.0,7.3,,0,42842,,fourth_pass_bins4.rst
+release-1.1,14711ea,sign-off,4,63767,0.06,0.0,7.3,,0,42842,54.1,release_1_1.rst

@@ -11,9 +11,9 @@ retry on it. The block is one flat ASAP7 level, `amla_rre`, with 20 plane RAMs
 (`fakeram_256x64`), one reference RAM (`fakeregfile_64x64`) and about 55,000
 standard cells at 1.06 GHz (943 ps).
 
-![Routed amla_rre, release 1.0](runs/final_release_1_0.png)
+![Routed amla_rre, release 1.1](runs/final_release_1_1.png)
 
-(The flow's final-report picture of the release database, scaled down with ImageMagick.)
+(The flow's final-report picture of the release 1.1 database, scaled down with ImageMagick.)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), what chip
@@ -23,91 +23,88 @@ architecture in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**The block is not signed off.** Release 1.0 went out from the best routed
-database, commit bfb0050 (release notes in
-[doc/release_notes.rst](doc/release_notes.rst)); the figures below come from
-the `make signoff` run on a clean checkout of that commit (record
-`runs/release_1_0.rst`), whose sign-off verdict was SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open), and the
-release run (`signoff run --release`) ended with SIGNOFF FAIL on the same three.
+Release 1.1, commit 14711ea, was built and judged from a clean checkout
+(record `runs/release_1_1.rst`; release notes in
+[doc/release_notes.rst](doc/release_notes.rst)). Its whole sign-off run
+ended with SIGNOFF PASS (28 checks pass), and the release run (`signoff run --release`) with
+SIGNOFF PASS (29 checks pass). **The sign-off command signs the block off.** One of the
+project's own checks fails: the clock report's skew at SS, 81.1 ps against
+80 ps, which the sign-off command does not judge (its own skew figure is
+73.1 ps), so `make signoff` ends with a failing status.
 
 The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of 253.476 x
-169.020 um, with the core's origin at (3.240, 2.160) um. The third pass
-(record `runs/third_pass_bins4.rst`) kept the second pass's placement, tree
-and global route and redid the detailed route (trunk at three times the
-minimum width on M6 and M7) and the routed ECO (one round of design, setup
-and hold repair followed by a whole new route, then threshold swaps that
-keep every wire).
+169.020 um, with the core's origin at (3.240, 2.160) um. The fourth pass
+(record `runs/fourth_pass_bins4.rst`) kept the third pass's placement, tree
+and routes and redid the routed ECO in three steps: a repair round with the
+output buffers moved to their pins, followed by a whole new route; a mending
+round (slew and hold repair on the extracted parasitics, new routes for its
+243 changed nets alone); threshold swaps that keep every wire.
 
-Closed since the second pass: the 393 open nets that its ECO left (routing,
-LVS and parasitics pass), the 12 trunk width markers, setup. Open, each in
-`signoff/pending`: hold at FF (-9.4 ps on two scan paths), clock slew on six
-reg_clk pins (75 ps at TT against 60 ps), data slew on 99 pins at SS (456 ps
-against 320 ps, wire buffers after the capture flops), the own clock report's
-skew (90.2 ps against 80 ps at SS), and the hand-off's model check
-(clock-to-output early on outputs whose buffer stands away from its pin: 15 port figures at SS, 87 at FF).
+Closed since release 1.0: hold (-9.4 ps to +7.3 ps at FF), data slew (99
+pins over to none), reg_clk clock-pin slew (75.3 ps to 46.3 ps at TT), and the hand-off's model check
+(every port figure within 5 ps or 2% at SS and FF).
+Open: the own clock report's skew, 81.1 ps against 80 ps at SS (in
+`signoff/pending`); sign-off's own skew figure is 73.1 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.0 sign-off run |
-| utilization of the core | 52% | 52.55% (own check), 54.0% with the ECO's cells (sign-off) | same |
-| floorplan, pin and scan rules | all met | all met, 16 chains of 117 to 509 flops | run place-second (flow of 35c9cf7) |
-| setup, SS | 0 ps or better | +0.3 ps | release 1.0 sign-off run |
-| hold, FF | 0 ps or better | **-9.4 ps on 2 endpoints** (open) | same |
-| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 349.9 ps / **90.2 ps** (open) | same, flow's final report |
-| clock skew, FF, with RAM points | 80 ps | 61.7 ps | same |
-| port register skew | 47 ps | 35.7 ps | same |
-| clock-pin slew, TT | 60 ps | **75.3 ps on 6 reg_clk pins** (open) | same |
-| data slew, SS | 320 ps | **456 ps, 99 pins** (open) | same |
+| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.1 sign-off run |
+| utilization of the core | 52% | 52.55% (own check), 54.1% with the ECO's cells (sign-off) | same |
+| floorplan, pin and scan rules | all met | all met, 16 chains of 117 to 509 flops | same, on the placed database |
+| setup, SS | 0 ps or better | +0.06 ps (TT +103 ps, FF +151 ps) | same |
+| hold, FF | 0 ps or better | +7.3 ps (SS +22.2 ps) | same |
+| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 339.0 ps / **81.1 ps** (open) | same, flow's final report |
+| clock skew, FF, with RAM points | 80 ps | 65.1 ps | same |
+| clock skew, sign-off's figure | 80 ps | 73.1 ps | same |
+| port register skew | 47 ps | 38.1 ps | same |
+| clock-pin slew, TT | 60 ps | 46.3 ps | same |
+| data slew, SS | 320 ps | pass, no pin over | same |
 | DRC, LVS, routing, parasitics | clean | pass (0 markers, 0 open nets) | same |
-| IR drop, VDD at SS | 3% | 2.13% (13.4 mV) | same |
-| hold buffers | under 10% of cell area | 3.15% | same, own check |
-| SLVT share | 35% | 7.32% | same, own check |
+| IR drop, VDD at SS | 3% | 2.14% (13.5 mV) | same |
+| power, sign-off workload | - | 117.3 mW (102.6 mW of it in the RAMs, with the estimates) | same |
+| hold buffers | under 10% of cell area | 3.20% | same, own check |
+| SLVT share | 35% | 7.38% | same, own check |
 | job length, no backpressure | 3,000 cycles | 2,917 cycles | same |
 | last sense beat to offset update | 16 cycles | 15 cycles | same |
 | bench runs, RTL and gate-level, scan shift, reset | all pass | pass | same |
 | mutants, all modules / control logic | 85% / 70% | 100% / 90% | same |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | **15 / 87 of 1,700 port figures miss**, clock-to-output up to 13.4 / 18.8 ps early (open); LEF and SDC checks pass | release 1.0 `make handoff` |
+| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.2 / 5.9 ps early (`program_out[11]`); LEF and SDC checks pass | release 1.1 `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
-views and are estimates.
+views and are estimates. Setup at SS passes by 0.06 ps; the flow's own
+final report read -0.2 ps on the same database (an input port path from
+`decoder_ready`), so the margin is within the two timers' difference.
 
-What limits the open items, and what was tried (each attempt is in the run
+What limits the open item, and what was tried (each attempt is in the run
 records):
 
-- Hold: repair at the tree stage, delay cells for the endpoints left at
-  global route, and the ECO round's hold repair (329 delay cells, +10.0 ps
-  on placement estimates) all met it; the whole new route that the round
-  needs then moved every net, and two scan paths came out 9.4 ps short. A
-  second round with new routes for its few changed nets alone is the next
-  step; routing only the changed nets stalled once already (1,545 markers).
-- Data slew: the long nets from the read-capture flops in the pin channels
-  to the funnel. Repair at placement, at the tree stage and in the ECO round
-  (283 to 99 pins) have not closed it; the round's new route lengthened some
-  of them again.
-- reg_clk slew: the tool's leaf cluster spreads 65 um. Splitting its far
-  sinks onto a buffer of their own (ECO round) left the worst pins at 75 ps.
-- Clock skew: 73 ps at the tree stage, 69 at global route, 80.3 routed in
-  the second pass, 90.2 now; the three-times-wider trunk and the new route
-  moved the latest flops later. The RAM lead of the plan (review R13) was
-  not built.
-- Model clock-to-output (own check of `make handoff`; LEF and SDC checks
-  pass): the model leaves out the wire from an output's last cell to its
-  pin. The scan ports were buffered apart (misses fell from 46 / 62 ports
-  and 68 / 44 ps on the first pass to 15 / 87 figures and 13.4 / 18.8 ps
-  now), and moving 436 output buffers to their pins in the ECO round made
-  the detailed router stall, so they stand where placement put them. Placing
-  them at their pins in placement is the next step.
+- Clock skew at SS, own clock report (limit 80 ps over flops and RAM
+  internal points): 73 ps at the tree stage and 69 at global route; routed,
+  80.3 ps in the second pass, 90.2 ps in the third (release 1.0, the
+  trunk at three widths on M6/M7 and the ECO round's whole new route moved
+  five trunk taps 12 to 14 ps later), 81.1 ps in the fourth. Attempts: the
+  tree builder's own structure (four runs, `runs/clock_tree_bins4.rst`),
+  the designed trunk (`runs/clock_tree_designed.rst`), the wider trunk
+  (`runs/third_pass_bins4.rst`). The earliest group, the four flops behind
+  `clock_match_39` at 257.9 ps, sets it (the next group is at 262.7 ps, the
+  latest flop at 339.0 ps); the RAM lead of the plan (review R13) was not
+  built.
 
-`make ci` runs the function checks beside the flow through placement. A
-clean-clone trial of commit 30cdbac (empty HOME) passed in 52 minutes at low
-priority beside a detailed route, against an aim of 20 minutes; CI on later
-commits passed in 49 minutes (2,918 s). The flow through placement is the
-long part, because repair at placement takes 20 minutes for the long nets
-from the capture flops in the channels to the funnel. The global-placement
-check leaves out, in `shift`, 5,888 endpoints behind clock gates held open
+`make ci` runs the function checks beside the flow through global
+placement. The floorplan, pin and scan rules are held there to the global
+placement made legal without the placement stage's repair (9 s, against
+the 25 minutes of repair and detailed placement that CI ran before), and
+`make signoff` holds the flow's placed database to the same rules. A
+clean-clone trial of commit 99164f3 (empty HOME) passed in 2,738 s (46
+minutes) at low priority beside a 14-thread detailed route, in which
+synthesis took 11 minutes, the floorplan 6 and global placement 15; the
+same stages took 4.4, 1.5 and 7.5 minutes in the logs of the build that the
+routed database comes from, so a run on an idle machine should take about
+25 minutes (an estimate, not measured), against an aim of 20. CI on the
+commits before this change passed in 2,918 and 3,303 s. The global-placement check leaves out, in `shift`, 5,888 endpoints behind clock gates held open
 by `scan_en` and 2,183 scan data inputs, which OpenSTA does not time there.
 Sign-off's own `constrained` check covers both modes on the routed block.
 
@@ -138,10 +135,10 @@ SIGNOFF PASS.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage beside the flow through placement, `signoff run --early` on the global-placement database, the floorplan and scan rules, and `make global-place-check` |
+| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
 | `make function` | signoff lock, design, bench, mutants and coverage on the RTL |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
-| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks` and `make handoff`, and fails if any fails |
+| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
 | `make global-place-check` | constraints of both modes (unmatched objects, unconstrained endpoints), macro legality and supply connections on the global-placement database |
