@@ -917,12 +917,22 @@ core edge. The root buffer could not stand at the pin there, and the outside
 driver would feed about 45 um of wire. At the foot of the third channel the
 root buffer stands right at the pin.
 
+Each output port's last buffer stands next to its pin: the routed ECO moves
+it there from where placement left it, beside its register, so the long
+wire lies ahead of the buffer. The Liberty model of the hand-off leaves out
+the wire from an output's last cell to its pin, and with the buffer at the
+pin it matches the flat block (Amla-RRE integration notes, section Accuracy
+of the timing models).
+
 Clock tree
 ----------
 
 The ``core_clk`` tree is built by the project's own script, not by the clock
 tree builder, so that every flop sits six cells below the pin. The builder
-builds only the small ``reg_clk`` tree in the west end of the band.
+builds only the small ``reg_clk`` tree in the west end of the band. The
+seven register port flops that stood furthest from their leaf buffer hang on
+a buffer of their own among them, which the routed ECO adds, so that their
+clock pins stay under the 60 ps slew limit at TT.
 
 .. list-table::
    :header-rows: 1
