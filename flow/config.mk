@@ -113,6 +113,28 @@ export SLEW_MEND_REACH_UM = 15
 export SLEW_MEND_SPAN_UM = 30
 export SLEW_MEND_BUFFER = BUFx6f_ASAP7_75t_R
 
+# Routed clock ECO
+# flow/route_clock.tcl: core_clk skew target at SS and FF (the specification
+# allows 80 ps; the target leaves room for a rebuild's noise), the insertion
+# that no change may pass (350 ps allowed), the floors of worst setup at SS
+# and worst hold at SS and FF that no change may go under (or under the
+# value before it, where that is lower), and the most changes. The hold
+# floor is the hold margin that the flow repairs to (HOLD_SLACK_MARGIN):
+# no repair follows this step, and a tap made slower took 4.7 ps of it in
+# a lab run on the release 1.1 database.
+export CLOCK_ECO_SKEW_PS = 72
+export CLOCK_ECO_INSERTION_PS = 345
+export CLOCK_ECO_SETUP_FLOOR_PS = 0
+export CLOCK_ECO_HOLD_FLOOR_PS = 10
+export CLOCK_ECO_STEPS = 40
+
+# Threshold swaps
+# flow/route_swap.tcl: the setup target of the swaps at SS on the flow's
+# timer. Sign-off's timer read 0.3 ps more than the flow's on the release
+# 1.1 database (+0.06 against -0.2 ps), and each rebuild or later ECO moves
+# the worst path by a few ps, so the swaps aim 5 ps above zero.
+export SWAP_SETUP_MARGIN_PS = 5
+
 # Finishing
 # The reference RAM has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*

@@ -82,7 +82,9 @@ CI_LEGAL_KEY := $(call STAGE_KEY,--value $(GLOBAL_PLACE_KEY) flow/ci_legalize.tc
 ECO_ROUND_KEY := $(call STAGE_KEY,--section 'Routed ECO' --value $(ROUTE_KEY) flow/route_eco.tcl flow/eco_procs.tcl \
   flow/eco_extract.tcl flow/clock_report.tcl)
 ECO_MEND_KEY := $(call STAGE_KEY,--section 'Routed ECO mending round' --value $(ECO_ROUND_KEY) flow/route_mend.tcl)
-ECO_KEY := $(call STAGE_KEY,--value $(ECO_MEND_KEY) flow/route_swap.tcl flow/swap_apply.tcl)
+CLOCK_ECO_KEY := $(call STAGE_KEY,--section 'Routed clock ECO' --value $(ECO_MEND_KEY) flow/route_clock.tcl \
+  flow/swap_apply.tcl)
+ECO_KEY := $(call STAGE_KEY,--section 'Threshold swaps' --value $(CLOCK_ECO_KEY) flow/route_swap.tcl flow/swap_apply.tcl)
 FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
 VIEWS_STAMP := $(FLOW_BUILD)/stamps/views-$(VIEWS_KEY)
@@ -97,13 +99,14 @@ CI_LEGAL_STAMP := $(FLOW_STAMPS)/cilegal-$(CI_LEGAL_KEY)
 CI_LEGAL_ODB := $(FLOW_BUILD)/ci/3_3_legal.odb
 ECO_ROUND_STAMP := $(FLOW_STAMPS)/ecoround-$(ECO_ROUND_KEY)
 ECO_MEND_STAMP := $(FLOW_STAMPS)/ecomend-$(ECO_MEND_KEY)
+CLOCK_ECO_STAMP := $(FLOW_STAMPS)/ecoclock-$(CLOCK_ECO_KEY)
 ECO_STAMP := $(FLOW_STAMPS)/eco-$(ECO_KEY)
 FINAL_STAMP := $(FLOW_STAMPS)/final-$(FINAL_KEY)
 NAMED_KEY := $(call STAGE_KEY,--value $(FINAL_KEY) flow/net_names.tcl)
 NAMED_STAMP := $(FLOW_STAMPS)/named-$(NAMED_KEY)
 
 .PHONY: views synth floorplan early-db place place-report place-picture synth-cells \
-  floorplan-check-demo flow-keys flow-clean cts global-route route eco final named final-picture
+  floorplan-check-demo flow-keys flow-clean cts global-route route eco-round eco-mend clock-eco eco final named final-picture final-layers-picture
 
 views: $(VIEWS_STAMP)
 synth: $(SYNTH_STAMP)
@@ -113,6 +116,9 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
+eco-round: $(ECO_ROUND_STAMP)
+eco-mend: $(ECO_MEND_STAMP)
+clock-eco: $(CLOCK_ECO_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 named: $(NAMED_STAMP)
@@ -202,7 +208,7 @@ $(CI_LEGAL_STAMP): $(GLOBAL_PLACE_STAMP)
 
 # Detailed route and filler cells
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log; exit 1; }
@@ -215,7 +221,7 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
 # wire (flow/route_swap.tcl chooses them, flow/swap_apply.tcl makes them).
 # It reads the filled database and writes the one that the final stage reads.
 $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log; exit 1; }
@@ -223,21 +229,37 @@ $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 $(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
-	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log; exit 1; }
 	cat $(FLOW_REPORTS)/5_4_mend.txt
 	touch $@
 
-$(ECO_STAMP): $(ECO_MEND_STAMP)
+# Routed clock ECO: threshold changes of clock cells chosen on the mending
+# round's extracted parasitics (flow/route_clock.tcl), made with every wire
+# kept (flow/swap_apply.tcl). The wires are those of the mending round, so
+# its SPEF is the new database's.
+$(CLOCK_ECO_STAMP): $(ECO_MEND_STAMP)
+	rm -f $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log; exit 1; }
+	SWAP_ODB=$(FLOW_RESULTS)/5_4_mend.odb SWAP_LIST=$(FLOW_RESULTS)/5_4_clock_changes.txt SWAP_OUT=$(FLOW_RESULTS)/5_4_clock.odb \
+	  openroad -no_init -no_splash -exit flow/swap_apply.tcl >> $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_mend.spef $(FLOW_RESULTS)/5_4_clock.spef
+	cat $(FLOW_REPORTS)/5_4_clock.txt
+	touch $@
+
+$(ECO_STAMP): $(CLOCK_ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
-	SWAP_ODB=$(FLOW_RESULTS)/5_4_mend.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
+	SWAP_ODB=$(FLOW_RESULTS)/5_4_clock.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  openroad -no_init -no_splash -exit flow/swap_apply.tcl >> $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
-	cat $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_REPORTS)/5_4_mend.txt $(FLOW_REPORTS)/5_5_swap_slack_after.txt
+	cat $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_REPORTS)/5_4_mend.txt $(FLOW_REPORTS)/5_4_clock.txt \
+	  $(FLOW_REPORTS)/5_5_swap_slack_before.txt $(FLOW_REPORTS)/5_5_swap_slack_after.txt $(FLOW_REPORTS)/5_5_swap.txt
 	touch $@
 
 # Final database, netlist, parasitics, report and GDS
@@ -257,8 +279,13 @@ $(NAMED_STAMP): $(FINAL_STAMP)
 	grep "^net_names:" $(FLOW_BUILD)/$(FLOW_VARIANT)-named.log
 	touch $@
 
+# The routed block: RAMs, cells and the clock trunk's wires, no power wires
 final-picture: $(FINAL_STAMP)
-	$(PYTHON_EXE) flow/layout_picture.py --gds $(FINAL_GDS) --out $(FLOW_BUILD)/$(FLOW_VARIANT)-final.png
+	$(PYTHON_EXE) flow/picture.py --odb $(FINAL_ODB) --clock --width 1200 --out $(FLOW_BUILD)/$(FLOW_VARIANT)-final.png
+
+# The routed block's signal layers M2 to M7 from the GDS
+final-layers-picture: $(FINAL_STAMP)
+	$(PYTHON_EXE) flow/layout_picture.py --gds $(FINAL_GDS) --out $(FLOW_BUILD)/$(FLOW_VARIANT)-final-layers.png
 
 # Placed timing, utilization and picture
 place-report: $(PLACE_STAMP)
@@ -283,7 +310,8 @@ floorplan-check-demo: $(PLACE_STAMP)
 
 flow-keys:
 	@echo "views $(VIEWS_KEY) synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) global-place $(GLOBAL_PLACE_KEY) place $(PLACE_KEY)"
-	@echo "cts $(CTS_KEY) global-route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY) eco $(ECO_KEY) final $(FINAL_KEY)"
+	@echo "cts $(CTS_KEY) global-route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY)"
+	@echo "ecoround $(ECO_ROUND_KEY) ecomend $(ECO_MEND_KEY) ecoclock $(CLOCK_ECO_KEY) eco $(ECO_KEY) final $(FINAL_KEY) named $(NAMED_KEY)"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results/asap7/amla_rre/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Draw a placed database as a PNG: RAMs, cells, flops, buffers, pins and scan links."""
+"""Draw a placed or routed database as a PNG: RAMs, cells, flops, buffers, pins and scan links.
+
+With --clock, the routed wires of the core_clk trunk (root, center, branch
+and tap nets) are drawn over the cells, and scan links are left out; fill
+cells are never drawn, and no power wire is.
+"""
 
 import argparse
 import os
@@ -23,7 +28,9 @@ STYLES = [
     ("flops", 0xe08a1e, 0xe08a1e, 0),
     ("pins", 0xd02020, 0xd02020, 0),
     ("chains", 0x9030a0, 0x9030a0, 0),
+    ("trunk", 0x7a1fa2, 0x7a1fa2, 0),
 ]
+TRUNK_PREFIXES = ("clock_root_", "clock_center_", "clock_branch_", "clock_tap_")
 
 
 def box(rect):
@@ -36,6 +43,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1800)
     parser.add_argument("--halo", type=float, default=2.0, help="keep-out around RAMs, um")
+    parser.add_argument("--clock", action="store_true", help="draw the routed clock trunk, no scan links")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -62,7 +70,7 @@ def main():
         if master.isBlock():
             top.shapes(layers["rams"]).insert(box(inst.getBBox()))
             top.shapes(layers["halos"]).insert(box(inst.getBBox()).enlarged(halo, halo))
-        elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or name.startswith("TAPCELL"):
+        elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or name.startswith("TAPCELL"):
             continue
         elif name.startswith(("SDFH", "DFF")):
             top.shapes(layers["flops"]).insert(box(inst.getBBox()))
@@ -72,7 +80,7 @@ def main():
             top.shapes(layers["cells"]).insert(box(inst.getBBox()))
 
         # Scan links: from the cell driving SI to the flop
-        scan_input = inst.findITerm("SI") if name.startswith("SDFH") else None
+        scan_input = inst.findITerm("SI") if name.startswith("SDFH") and not args.clock else None
         net = scan_input.getNet() if scan_input else None
         if net:
             ends = [box(iterm.getInst().getBBox()) for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -80,6 +88,22 @@ def main():
             for end in ends[:1]:
                 top.shapes(layers["chains"]).insert(kdb.Path(
                     [end.center(), box(inst.getBBox()).center()], int(0.08 * dbu)))
+
+    trunk_wires = 0
+    for net in block.getNets() if args.clock else []:
+        if not net.getName().startswith(TRUNK_PREFIXES) or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                if not piece.shape.isVia():
+                    top.shapes(layers["trunk"]).insert(box(piece.shape.getBox()))
+                    trunk_wires += 1
+    if args.clock and trunk_wires == 0:
+        sys.exit(f"picture: no routed clock trunk in {args.odb}")
 
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

@@ -114,7 +114,7 @@ pass ended with 6,923 markers, and passes 1 to 64 all ended with 1,545::
 markers, 67 spacing and 39 cut markers, spread over the die and densest at
 the edges. 120 of them involve an output port's net, and nine are shorts
 between an output net (``program_out[64]``, ``reg_rdata[5]`` and others) and
-a plane RAM on M4. A helper's lab run of the same form on the first pass
+a plane RAM on M4. A lab run of the same form on the first pass
 (966 nets, no buffer moved) had stalled the same way, at about 350 markers.
 The router cannot clear markers against wires that it keeps, and the
 moved output buffers, squeezed between the pin channels' capture flops and
