@@ -105,6 +105,56 @@ foreach pass {1 2 3} {
   set_dont_touch [get_cells $undone]
 }
 
+# Drivers of nets over the slew limit
+# The mending round buffers a net over the limit only where repair left its
+# pins as they were. In the release 1.2 rebuild one read-capture flop
+# (SDFHx1, LVT) drove 11 loads at up to 335.7 ps against 320 ps on the
+# extracted parasitics after that round, on a net whose pins repair had
+# changed. The driver of each net with a pin over the limit here takes the
+# next faster threshold of the same footprint (RVT to LVT, LVT to SLVT),
+# which keeps every wire; at most two steps.
+proc slew_violators {path} {
+  report_check_types -max_slew -violators > $path
+  set pins {}
+  foreach line [split [read_report $path] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} { lappend pins $name }
+  }
+  return $pins
+}
+proc read_report {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+set slew_swaps 0
+set slew_left {}
+foreach step {1 2 3} {
+  set pins [slew_violators $reports/5_5_swap_slew_$step.txt]
+  set slew_left $pins
+  if {[llength $pins] == 0 || $step == 3} break
+  set drivers {}
+  foreach name $pins {
+    set split [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} { error "route_swap: no instance for $name in the slew list" }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  foreach {cell inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master - stem vt]} continue
+    set faster [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
+    if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} continue
+    $inst swapMaster $faster
+    puts "route_swap: slew step $step, $cell $master to [$faster getName]"
+    incr slew_swaps
+  }
+}
+puts "route_swap: $slew_swaps slew swaps, [llength $slew_left] pins over the slew limit left"
+
 set swapped 0
 set list [open $::env(RESULTS_DIR)/5_5_swaps.txt w]
 foreach inst [$block getInsts] {
@@ -129,6 +179,8 @@ set report [open $reports/5_5_swap.txt w]
 puts $report "vt_swaps $swapped"
 puts $report "resized_cells_left_out $restored"
 puts $report "setup_margin_ps $::env(SWAP_SETUP_MARGIN_PS)"
+puts $report "slew_swaps $slew_swaps"
+puts $report "slew_pins_left [llength $slew_left]"
 puts $report "item before after"
 foreach bin [dict keys [lindex $figures_before 0]] {
   puts $report "setup_endpoints_slack_$bin [dict get [lindex $figures_before 0] $bin] [dict get [lindex $figures_after 0] $bin]"
