@@ -221,10 +221,11 @@ it yet, and "Open" that the fault still stands.
        gate-level group and RAM internal point, at the tree stage and after
        global route. Sign-off's clocks group (port_skew).
      - Tree stage and global route met skew at both corners (runs
-       cts-designed and grt-designed). Routed release database (record
-       Release 1.1): sign-off's port_skew passes (38.1 ps); the own clock
-       report misses at SS with 81.1 ps of skew (FF 65.1 ps with the RAM
-       points; 90.2 ps at SS in release 1.0). Open
+       cts-designed and grt-designed). Routed release 1.2 database (record
+       Release 1.2, run release-1.2): sign-off's port_skew: the rebuild's sign-off run had not ended at this commit; the
+       own clock report passes at SS and FF in both modes: 71.8 ps at SS, 61.4 ps at FF with the RAM points (81.1 ps at SS in release 1.1). The
+       RAM lead was not built (specification, section Clock tree).
+       Passes
    * - R14
      - The insertion estimate took 25 ps for the root, 35 ps a trunk level
        and 25 ps a leaf level. With the first pass's measured 43 ps for a
@@ -245,8 +246,8 @@ it yet, and "Open" that the fault still stands.
        and after global route, printing insertion with and without the
        port's driver.
      - Global route: 342 ps at SS from the pin (run grt-designed). Routed
-       release database: 339.0 ps at SS, within the 350 ps limit (record
-       Release 1.1; 349.9 ps in release 1.0)
+       release 1.2 database: 336.9 ps at SS, within the 350 ps limit
+       (record Release 1.2, run release-1.2; 339.0 ps in release 1.1)
    * - R15
      - The static drop at the reference RAM was 3.23% (20.3 mV against 18.9
        mV), and its grid was left as it was. It draws about 4.3 uW per um2
@@ -291,12 +292,16 @@ it yet, and "Open" that the fault still stands.
      - High
      - Each tap reaches at most 30 um, and six branches drive the taps. In
        the lab runs the flop skew at SS fell from 207 ps (L6) to 86 ps
-       (L8).
-     - The clock report and the own clock-report check at the tree stage
-       and after global route (skew limit 80 ps).
-     - Open. 73 ps at the tree stage and 69 ps at global route, but 81.1
-       ps on the routed release database (record Release 1.1; 90.2 ps in
-       release 1.0)
+       (L8). On the routed database, a clock ECO (``flow/route_clock.tcl``)
+       moves the extreme groups by threshold changes of their tap,
+       gate-level cell or leaf. On release 1.1 the branches still differed
+       by about 25 ps at the taps' inputs (run lab-groups-1.1).
+     - The clock report and the own clock-report check at the tree stage,
+       after global route and on the routed database (skew limit 80 ps).
+     - Passes on the routed release 1.2 database: 85.0 ps at SS after the
+       mending round, 71.8 ps after the routed clock ECO (record Release
+       1.2, own clock report at SS and FF in both modes). The trunk's
+       inequality between branches is trimmed, not removed
    * - R19
      - A RAM's internal delay is fixed, while the gate and leaf delays that
        put its pin ahead of the flops shrink from about 75 ps at SS to 37
@@ -315,10 +320,15 @@ it yet, and "Open" that the fault still stands.
        pin, when the taps are formed. A tap that takes RAM pins runs late,
        together with every flop below it.
      - Medium
-     - None yet.
+     - None in the tree. On release 1.1 the taps that drive a plane RAM
+       pin (25.6 to 31.2 fF) took 44 to 46 ps against 32 to 34 ps for the
+       lightly loaded taps, and their groups were among the latest (run
+       lab-groups-1.1). The routed clock ECO trims such groups.
      - The clock report, with the arrival of every gate-level group and RAM
        internal point.
-     - Open
+     - Open in the tree. On the release 1.2 database the skew passes
+       (71.8 ps at SS after the routed clock ECO, record Release 1.2); the
+       taps' loads there were not analysed
    * - R21
      - Leaf sizing aims at the mean of all ``core_clk`` flops, and nothing
        holds the port registers near that mean.
@@ -337,10 +347,14 @@ it yet, and "Open" that the fault still stands.
      - Leaf sizing moves each leaf buffer one size a round against the
        global mean, so a leaf can overshoot and swing back.
      - Low
-     - Sizing stops after three rounds, and what is left shows in the clock
-       report.
+     - A cell that has moved one way never moves back, the gate-level
+       cells are sized too, and sizing stops after four rounds (commit
+       46e8b82). In run cts-balance the rounds resized 111, 105, 42 and 21
+       gate-level cells and 220, 193, 365 and 406 leaves: nothing swings
+       back, but the leaves have not settled by the fourth round.
      - The clock report, with the arrival of every gate-level group.
-     - Open
+     - Fixed in the scripts (commit 46e8b82); tree-stage skew at SS 70.4
+       ps against 72.6 ps before (run cts-balance)
    * - R24
      - The cells that the tree and the repair after it add had no supply
        connection.
@@ -375,10 +389,14 @@ it yet, and "Open" that the fault still stands.
      - A small part that is merged into its nearest neighbor can leave a
        gate-level cell with more than five leaf buffers.
      - Low
-     - None yet.
+     - No change to the merging. The gate-level cell is now sized by its
+       flops' arrival at the tree stage (commit 46e8b82), so a heavily
+       loaded one takes a stronger cell, and the routed clock ECO trims any
+       group still at an extreme.
      - The clock report, with the arrival of every gate-level group.
        Sign-off's electrical check.
-     - Open
+     - Open for the leaf count; the skew that it fed passes on the release
+       1.2 database (71.8 ps at SS, record Release 1.2)
    * - R29
      - The tree stage estimated clock wires with a different model from the
        preparation for global route, so the tree was sized and repaired

@@ -309,9 +309,10 @@ A flop that is both gated and a port register appears in both groups. In
 at the port, because OpenSTA passes no clock through a kit clock gate whose
 test enable is held high. The tree is the same in both modes.
 
-On the release database (release 1.1, fourth pass, flow's final report,
-routed parasitics, late arrivals with the constraints' derates) the clock
-figures are as follows. The arrival tables of the hand-off give every group.
+On the release database (release 1.2, record Release 1.2, flow's final
+report, routed parasitics, late arrivals with the constraints' derates) the
+clock figures are as follows. The arrival tables of the hand-off give every
+group.
 
 .. list-table::
    :header-rows: 1
@@ -323,20 +324,24 @@ figures are as follows. The arrival tables of the hand-off give every group.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 257.9 to 339.0, mean 300.6
-     - 81.1 over flops and RAM internal points (limit 80, open)
+     - 265.1 to 336.9, mean 301.3
+     - 71.8 over flops and RAM internal points (limit 80)
    * - ``core_clk``
      - FF
-     - 143.0 to 191.7, mean 166.0
-     - 48.7 over flops, 65.1 with the RAM internal points
+     - 144.2 to 191.6, mean 166.6
+     - 47.4 over flops, 61.4 with the RAM internal points
    * - ``reg_clk``
      - SS
-     - 133.5 to 181.6, mean 141.2
-     - 48.1
+     - 133.4 to 182.1, mean 141.5
+     - 48.7
    * - ``reg_clk``
      - FF
-     - 65.3 to 93.1, mean 70.6
-     - 27.8
+     - 65.1 to 93.5, mean 70.8
+     - 28.4
+
+A few clock cells are RVT or SLVT rather than LVT: the routed clock ECO
+changed their threshold to trim the skew (``clock_match_39`` and
+``clock_leaf_173`` to RVT, ``clock_gate_clone_13`` to SLVT).
 
 The seven ``reg_clk`` flops of the register port that stood furthest from
 their leaf buffer hang on a buffer of their own, which the routed ECO placed
@@ -434,8 +439,9 @@ estimate. That covers the RAM read and write paths, the RAM internal clock
 points in the arrival tables and the model arcs through the RAMs. The power
 and IR figures use the memory team's power estimate and are estimates too.
 
-Release 1.1 is signed off by the sign-off command (SIGNOFF PASS). One of the
-project's own checks stays open and stands in ``signoff/pending``: the
-clock report's skew at SS, 81.1 ps against 80 ps over the flops and RAM
-internal points. The targets table in the README, section Status, gives
-the measured figure against every limit.
+Release 1.1 is signed off by the sign-off command (SIGNOFF PASS), with the
+own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.2 is
+being built (record Release 1.2): its flow's final report and own clock
+report give 71.8 ps at SS; its sign-off run had not ended when these notes
+were written. The targets table in the README, section Status, gives the
+measured figure against every limit.

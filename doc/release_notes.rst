@@ -2,6 +2,25 @@
 Amla-RRE release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 of ``amla_rre`` is commit 1d9bb27: the RTL of commit df63e0c at
+``NUM_BINS`` = 4, the flow of that commit and the routed database that it
+builds, rebuilt from an empty build folder in a fresh clone (record Release
+1.2 in ``runs/``). Against release 1.1 it changes the tree stage's sizing
+(gate-level cells sized as well as leaves), adds a routed clock ECO that
+trims the skew by threshold changes of clock cells with every wire kept,
+gives the threshold swaps a setup target of 5 ps at SS, and lets the swaps
+speed up the driver of a net over the slew limit. The pins, the outline,
+the RAM placement and the hand-off's contents are unchanged.
+
+The rebuild's flow and own clock report give a skew of 71.8 ps at SS and
+61.4 ps at FF over flops and RAM internal points (insertion 336.9 ps),
+setup +5.2 ps at SS and hold +4.1 ps at FF on the flow's timer. Its
+sign-off run had not ended when these notes were written; release 1.1
+stays the signed-off release until it has.
+
 Release 1.1
 ===========
 

@@ -745,8 +745,9 @@ Clock insertion
 
 ``core_clk`` enters at the foot of the third south pin channel and has to
 reach both ends of the band and the top of the north row. An RVT tree would
-take about 400 ps against the specification's limit of 350 ps, so every clock
-cell is LVT.
+take about 400 ps against the specification's limit of 350 ps, so the tree is
+built of LVT cells. The routed clock ECO (section Clock tree) then changes a
+few of them to RVT or SLVT, to trim the skew.
 
 Insertion counts from the ``core_clk`` pin with the port's drive arc removed.
 The wire from the pin counts, and the outside driver's own delay (the SDC's
@@ -955,10 +956,11 @@ clock pins stay under the 60 ps slew limit at TT.
      - Up to eight loads within 30 um: gate-level cells, plane RAM clock
        pins and the reference RAM's buffer
    * - Gate level
-     - ICGx5 for a gated group, BUFx5 for an ungated cluster
+     - ICGx5 for a gated group, BUFx5 for an ungated cluster at first;
+       ICGx3 to ICGx8DC and BUFx3 to BUFx10 after sizing
      - Up to five leaf buffers within 30 um
    * - Leaf
-     - BUFx6f at first, BUFx3 to BUFx12f after sizing
+     - BUFx6f at first, BUFx2 to BUFx12f after sizing
      - Up to 12 flops within 16 um
 
 The tree is built bottom up. Each group of flops (those of one clock gate,
@@ -992,47 +994,75 @@ the preparation for global route alike, because the platform's clock
 estimate of 51 ohm/um is far above the 12 to 19 ohm/um of those layers.
 
 After the tree is built, the flow repairs the gate enables, which the clones
-spread across the die. It then resizes the leaf buffers, in up to three
-rounds, so that each leaf's flops come near the mean of all ``core_clk``
-flops at SS. The constraints are read again with the tree in place, because
-the port budgets count from the mean clock arrival at the port registers,
-and hold and setup are repaired last.
+spread across the die. It then sizes the tree in up to four rounds, on
+placement parasitics at SS, so that each group's flops come near the mean of
+all ``core_clk`` flops. A gate-level cell whose flops' mean lies more than
+10 ps from that mean takes the next weaker or stronger cell of its kind;
+in the groups whose gate-level cell kept its size, each leaf whose flops lie
+more than 5 ps from the mean takes the next leaf size. A cell that has moved
+one way never moves back. Sizing the leaves alone could not move either end
+of the spread: the earliest groups' leaves already stood at the weakest
+size behind lightly loaded gate-level cells, and the latest groups' at the
+strongest, whose load then slowed their gate. The constraints are read
+again with the tree in place, because the port budgets count from the mean
+clock arrival at the port registers, and hold and setup are repaired last.
+
+On the routed block, a clock ECO trims the skew on the extracted parasitics
+of SS and FF (``flow/route_clock.tcl``). It takes the flop with the earliest
+or the latest arrival at SS and tries the tap, the gate-level cell and the
+leaf above it at the other two thresholds, one at a time, keeping the
+change that lowers the skew at SS without raising the FF skew over 72 ps,
+the insertion over 345 ps, or taking setup at SS or hold below the flow's
+10 ps hold margin. It stops at 72 ps at both corners. A threshold change
+keeps the cell's footprint and pins, so no cell moves and no wire is routed
+again.
 
 Two points differ from the architecture. The plane RAM pins were to lead the
-flop mean by about 35 ps at SS. The lead they get from the gate and leaf
-stages shrinks from about 75 ps at SS to 37 ps at FF, while the RAM's
-internal delay stays at 45 ps. At the tree stage the RAM internal points
-fell inside the flops' spread at SS and trailed the flop mean at FF, so hold
-at the RAM inputs is met by delay cells rather than by a lead (see Budgets,
-section Hold at the RAM inputs). The leaf level is also built by the
-project's script rather than by the builder, so that every path has the same
-number of stages.
+flop mean by about 35 ps at SS, and that lead was not built. The lead they
+get from the gate and leaf stages shrinks from about 75 ps at SS to 37 ps
+at FF, while the RAM's internal delay stays at 45 ps, so a lead set at SS
+becomes a lag at FF and makes hold at the RAM inputs worse; and with the
+RAM points on the taps, one stage above the flops, their internal points
+fall inside the flops' spread at SS. Hold at the RAM inputs is met by delay
+cells instead (see Budgets, section Hold at the RAM inputs). The leaf level
+is also built by the project's script rather than by the builder, so that
+every path has the same number of stages.
 
-Run L8 of the record Designed clock tree built this tree on the placed
-database of commit affc616, where the clock pin still sat at the middle of
-the south edge, and timed it with placement parasitics and the M6 wire
-estimate. These are tree-stage estimates on an earlier placement, not routed
-figures.
+The routed figures of release 1.2 (record Release 1.2: the flow's final
+report and the own clock report of the rebuild's final database), from the
+clock pin with the outside driver's delay taken off, on its extracted
+parasitics. The routed clock ECO took the SS skew from 85.0 ps to 71.8 ps
+with three threshold changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 20 26
+   :widths: 16 12 36 36
 
    * - Corner
-     - Insertion from the pin (ps)
-     - Flop skew (ps)
-     - Skew with RAM internal points (ps)
+     - Mode
+     - Flops: insertion, skew (ps)
+     - Flops and RAM internal points: insertion, skew (ps)
    * - SS
-     - 275 to 361, mean 323
-     - 86
-     - not recorded
+     - ``func``
+     - 265.1 to 336.9, 71.8
+     - 265.1 to 336.9, 71.8
+   * - SS
+     - ``shift``
+     - 265.1 to 336.9, 71.8
+     - 265.1 to 336.9, 71.8
    * - FF
-     - not recorded
-     - 47
-     - 58
+     - ``func``
+     - 144.2 to 191.6, 47.4
+     - 144.2 to 205.6, 61.4
+   * - FF
+     - ``shift``
+     - 144.2 to 191.6, 47.4
+     - 144.2 to 205.6, 61.4
 
-At SS both the latest flop and the flop skew lie over the limits of 350 ps
-and 80 ps.
+Both modes use the same tree; in ``shift`` the clock report holds
+``scan_en`` at the scan flops' own pins, since OpenSTA passes no clock
+through a kit clock gate whose test enable is held at 1. The limits are
+350 ps of insertion and 80 ps of skew across flops and RAM internal points.
 
 Power grid
 ----------

@@ -26,3 +26,15 @@ eco-fourth,3fc54f1,routed ECO,4,,-99.8,-1910.9,-5.2,0,0,42842,,fourth_pass_bins4
 mend-fourth-a,3fc54f1,routed ECO mending round,4,,0.1,0.0,7.2,,0,42842,,fourth_pass_bins4.rst
 mend-fourth,a8edbcf,routed ECO mending round,4,,0.1,0.0,7.3,,0,42842,,fourth_pass_bins4.rst
 release-1.1,14711ea,sign-off,4,63767,0.06,0.0,7.3,,0,42842,54.1,release_1_1.rst
+lab-groups-1.1,14711ea,clock analysis,4,63767,,,,,,42842,,release_1_2.rst
+cts-balance,46e8b82,tree stage,4,,-34.6,-104.3,9.9,,,42842,,release_1_2.rst
+clock-eco-lab-a,uncommitted (before f50ba85),routed clock ECO,4,,-100.1,,5.3,,,42842,,release_1_2.rst
+clock-eco-lab-b,uncommitted (before f50ba85),routed clock ECO,4,,-100.1,,10.0,,,42842,,release_1_2.rst
+swap-lab-a,uncommitted (before f50ba85),threshold swaps,4,,-4.0,-4.0,5.3,,,42842,,release_1_2.rst
+swap-lab-b,uncommitted (before f50ba85),threshold swaps,4,,5.0,0.0,5.3,,,42842,,release_1_2.rst
+grt-1.2,f50ba85,global route,4,,,,,0,,42842,,release_1_2.rst
+route-1.2,f50ba85,detailed route,4,,,,,,0,42842,,release_1_2.rst
+eco-1.2,f50ba85,routed ECO,4,,-73.8,-1954.1,0.2,0,0,42842,,release_1_2.rst
+mend-1.2,f50ba85,routed ECO mending round,4,,-74.2,-2134.0,6.8,,0,42842,,release_1_2.rst
+clock-eco-1.2,f50ba85,routed clock ECO,4,,-74.2,,6.7,,,42842,,release_1_2.rst
+signoff-1.2-first,f50ba85,sign-off,4,,,,,,,42842,,release_1_2.rst

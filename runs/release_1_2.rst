@@ -1,0 +1,393 @@
+Release 1.2
+===========
+
+Release 1.2 closes the own clock report's skew at SS, gives the threshold
+swaps a setup target of their own, and is rebuilt from an empty build
+folder. The RTL is that of commit df63e0c, as in release 1.1. No limit,
+uncertainty, derate, budget or hold margin was changed.
+
+Where the skew came from (release 1.1 database)
+-----------------------------------------------
+
+Run ``lab-groups-1.1`` timed the release 1.1 database (``6_final.odb``
+with its SPEF, ``func`` mode, SS late arrivals, the outside driver's delay
+taken off as in the own clock report) and followed each clock leaf up to
+the root. The five earliest and five latest gate-level groups of the own
+clock report, with the cells above them (arrival at the cell's output, its
+own delay, the pin capacitance it drives):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 18 18 18
+
+   * - Group (flops)
+     - Branch
+     - Tap: out (cell), load
+     - Gate level: out (cell), load
+     - Leaves
+     - Flops (ps)
+   * - ``clock_match_39`` (4)
+     - 1
+     - tap_13: 215.5 (32.2), 2 loads, 2.7 fF
+     - BUFx5: 240.0 (24.1), 1.2 fF
+     - 2 x BUFx3, 1 and 3 flops
+     - 257.9 to 260.9
+   * - ``u_plane_writer.u_curr_gate`` (9)
+     - 1
+     - tap_11: 211.1 (33.8), 4 loads, 6.8 fF
+     - ICGx5: 242.2 (29.1), 1.8 fF
+     - 3 x BUFx3, 1 to 5 flops
+     - 262.7 to 271.5
+   * - ``clock_match_10`` (21)
+     - 1
+     - tap_11, as above
+     - BUFx5: 241.8 (28.5), 1.8 fF
+     - 3 x BUFx3, 3 to 12 flops
+     - 265.6 to 274.2
+   * - ``u_plane_writer.u_curr_q_gate`` (15)
+     - 1
+     - tap_11, as above
+     - ICGx5: 245.2 (31.7), 2.4 fF
+     - 4 x BUFx3, 1 to 6 flops
+     - 266.9 to 279.2
+   * - ``clock_gate_clone_90`` (38)
+     - 1
+     - tap_18: 210.7 (33.4), 4 loads, 8.3 fF
+     - ICGx5: 244.6 (32.3), 3.0 fF
+     - 5 x BUFx3, 1 to 12 flops
+     - 267.1 to 290.3
+   * - ``clock_match_16`` (60)
+     - 2
+     - tap_26: 251.2 (45.5), 2 loads, 25.6 fF
+     - BUFx5: 299.5 (47.4), 11.3 fF
+     - 5 x BUFx12f, 12 flops each
+     - 329.0 to 331.0
+   * - ``clock_gate_clone_159`` (24)
+     - 5
+     - tap_57: 252.8 (43.9), 8 loads, 16.5 fF
+     - ICGx5: 302.9 (46.4), 11.3 fF
+     - 5 x BUFx12f, 3 to 6 flops
+     - 330.7 to 334.4
+   * - ``clock_gate_clone_24`` (15)
+     - 3
+     - tap_41: 247.7 (45.1), 4 loads, 31.2 fF
+     - ICGx5: 306.2 (50.2), 11.3 fF
+     - 5 x BUFx12f, 1 to 5 flops
+     - 333.3 to 337.3
+   * - ``clock_gate_clone_26`` (28)
+     - 5
+     - tap_39: 250.9 (44.9), 2 loads, 27.1 fF
+     - ICGx5: 301.3 (49.5), 11.3 fF
+     - 5 x BUFx12f, 2 to 12 flops
+     - 330.8 to 337.8
+   * - ``clock_gate_clone_13`` (24)
+     - 5
+     - tap_57, as above
+     - ICGx5: 304.9 (48.2), 11.3 fF
+     - 5 x BUFx12f, 3 to 6 flops
+     - 334.0 to 339.0
+
+Three causes, each visible in the table:
+
+- The branches are not equal. Branch 1 starts 7 ps ahead of branches 2, 3
+  and 5 (120.3 ps at its input against 125.8 to 127.7) and reaches its taps
+  over shorter wires: its taps' inputs arrive at 177 to 183 ps, those of
+  the late groups at 203 to 209 ps.
+- A tap that drives a plane RAM clock pin (about 25 fF, counted as one load
+  when the taps are formed; review row R20) is slow: taps 26, 39 and 41 take
+  44 to 46 ps against 32 to 34 ps for the lightly loaded taps of branch 1.
+- Leaf sizing alone could move neither end. The early groups' leaves were
+  already at BUFx3, the weakest step, each with one to three flops, behind
+  gate-level cells that drive 1 to 3 fF and take 24 to 32 ps. The late
+  groups' leaves were already at BUFx12f, the strongest, and five of them
+  load their gate-level cell with 11.3 fF, which then takes 46 to 50 ps:
+  each leaf made stronger made its gate slower (review row R23; the tree
+  stage's rounds resized 602, 668 and 352 leaves).
+
+Tree stage: gate-level sizing (commit 46e8b82)
+----------------------------------------------
+
+``flow/clock_balance.tcl`` now sizes the gate-level cells as well: in each
+of up to four rounds, on placement parasitics at SS, a gate-level cell whose
+flops' mean lies more than 10 ps from the mean of all ``core_clk`` flops
+takes the next weaker or stronger cell of its kind (ICGx3 to ICGx8DC,
+matched buffers BUFx3 to BUFx10), and the leaves of the groups whose
+gate-level cell kept its size take the next leaf size as before, with a
+tolerance of 5 ps. The leaf ladder reaches down to BUFx2, and a cell that
+has moved one way never moves back.
+
+Lab run ``cts-balance`` ran the tree stage of the new script on the placed
+database of release 1.1 (same content key as the rebuild's placement below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS, before repair
+     - Release 1.1
+     - cts-balance
+   * - flop insertion (ps)
+     - 276.6 to 349.1
+     - 273.3 to 343.7
+   * - flop skew (ps)
+     - 72.6
+     - 70.4
+   * - skew with RAM internal points, FF (ps)
+     - 56.9
+     - 59.7
+   * - setup / hold after repair, SS / FF (ps)
+     - -41.4 / +10.0
+     - -34.6 / +9.9
+   * - hold cells after repair
+     - 2,406
+     - 2,391
+
+The rounds resized 111, 105, 42 and 21 gate-level cells and 220, 193, 365
+and 406 leaves: no cell swings back, but the leaves still move in the last
+round, so four rounds are not a settled state. The branches' inequality and
+the RAM pins' load at the taps (R20) are not changed by this script.
+
+Routed clock ECO (``flow/route_clock.tcl``)
+-------------------------------------------
+
+A new stage between the mending round and the threshold swaps. On the
+mending round's database and its extracted parasitics at SS and FF, it
+takes the flop that sets the earliest or the latest arrival at SS and tries
+the clock cells above it (leaf, gate-level cell, tap) at the other two
+thresholds, in the timer only. A try is kept if it lowers the SS skew (or
+moves its flop inward where several groups share the extreme), keeps the FF
+skew within 72 ps, the insertion under 345 ps, setup at SS no worse, and
+hold at SS and FF at or above 10 ps, the margin that the flow repairs hold
+to. It stops at 72 ps at both corners. A threshold change keeps the cell's
+footprint and pins, so nothing is legalized or routed again: the list is
+applied on the routed database with every wire kept, as the threshold swaps
+are.
+
+Two lab runs on the release 1.1 mending database (``5_4_mend.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold floor
+     - Changes
+     - Skew SS / FF (ps)
+     - Insertion SS (ps)
+     - Hold FF (ps)
+   * - ``clock-eco-lab-a``
+     - 3 ps
+     - 3: tap_13 and tap_11 to RVT, clock_gate_clone_13 to SLVT
+     - 81.1 to 70.8 / 65.1 to 63.4
+     - 339.0 to 337.8
+     - 10.0 to 5.3
+   * - ``clock-eco-lab-b``
+     - 10 ps
+     - 5: clock_match_39 and tap_11 to RVT; clock_leaf_256,
+       clock_gate_clone_26 and clock_gate_clone_24 to SLVT
+     - 81.1 to 71.2 / 65.1 to 63.4
+     - 339.0 to 336.4
+     - 10.0 to 10.0
+
+Run a's first change, tap_13 to RVT, delayed every flop under that tap by
+11.7 ps and took 4.7 ps of hold at FF from a path into one of them. Since no
+step after this one repairs hold, the floor is the flow's own hold margin
+(run b). Each run took about 4 minutes.
+
+Setup target of the threshold swaps
+-----------------------------------
+
+The swaps aimed at zero slack. Sign-off read +0.06 ps on release 1.1 and the
+flow's final report -0.2 ps on the same database (an input path from
+``decoder_ready``). They now aim at 5 ps on the flow's timer at SS
+(``SWAP_SETUP_MARGIN_PS``). In the first lab run (``swap-lab-a``, on
+clock-eco-lab-b's database) the repair reached +5.0 ps, but two of its
+changes were footprint matches of another width, which the stage undoes
+(they would need new wires), and setup came out at -4.0 ps. The stage now
+keeps such cells from a second pass, which finds threshold swaps elsewhere
+(``swap-lab-b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap-lab-b, SS, flow's timer
+     - Before
+     - After
+   * - setup endpoints below 0 ps
+     - 103
+     - 0
+   * - from 0 to 2 ps
+     - 15
+     - 0
+   * - from 2 to 5 ps
+     - 35
+     - 0
+   * - from 5 to 10 ps
+     - 58
+     - 40
+   * - worst setup (ps)
+     - -100.1
+     - +5.0
+   * - worst hold, FF (ps)
+     - 10.0
+     - 5.3
+   * - cells in SLVT
+     - 7.18%
+     - 7.39%
+   * - leakage at SS (mW)
+     - 3.300
+     - 3.310
+
+138 threshold swaps (release 1.1: 132 at a target of zero). The cost of the
+target is 0.2 points of SLVT share, 10 uW of leakage at SS and 2 ps of hold
+at FF (release 1.1's swaps left 7.3 ps).
+
+The rebuild from an empty build folder
+--------------------------------------
+
+A fresh clone of ``main`` (commit 20f83e4 at first), with ``build/`` linked
+to a new, empty cache folder and an empty ``HOME``, ran the flow one make
+target at a time, so that the clone could take the later commits between
+stages: synthesis, floorplan, global placement and placement at 20f83e4
+(whose stages those commits do not change), then the tree stage, global
+route and detailed route at f50ba85, then ``make signoff`` at f50ba85 and,
+after the first sign-off run failed (below), ``make signoff`` at 1d9bb27,
+which ran the threshold swaps and every stage after them again. Every stage
+ran from committed files in that clone; none came from another cache.
+Thread counts are the flow's pinned ones (8, and 14 for the three detailed
+routes).
+
+Wall time by stage (from the stage stamps). Synthesis to placement and part
+of the tree stage ran beside the lab runs of this record, which slowed them;
+the rest ran alone, except the release run beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (make target)
+     - Wall time
+     - Stage key
+   * - synthesis
+     - 234 s
+     - d8c67707665d379b
+   * - floorplan
+     - 204 s
+     - bb7b30c0afbb9a15
+   * - global placement
+     - 479 s
+     - 8d0b7719fe72575f
+   * - placement (repair, detailed placement)
+     - 1,746 s
+     - 1eeb35ae852a1674
+   * - tree stage
+     - 790 s
+     - 72070ec75ffa7216
+   * - global route
+     - 1,061 s
+     - 5eb9ebdace5fc5c2
+   * - detailed route and fill
+     - 4,131 s
+     - 4b0df9b41b0c6497
+   * - routed ECO round (whole new route)
+     - 4,960 s
+     - 4dadaf8f04e9556b
+   * - mending round
+     - 2,656 s
+     - e247e9ba57b35abb
+   * - routed clock ECO
+     - 97 s
+     - 392e64a02f946e30
+   * - threshold swaps (first form, f50ba85)
+     - 189 s
+     - cf5bc1baea6cf665
+   * - threshold swaps (1d9bb27)
+     - 209 s
+     - 97de7b56221d4fa3
+   * - final stage and net names
+     - 602 s and 3 s
+     - 6fe2b5ef547200c3, 13e67e0aa0b2d34f
+   * - sign-off run, own checks, floorplan rules, hand-off
+     - not ended at this commit
+     - -
+
+The flow through detailed route took 8,655 s (2.4 h); the three routed ECO
+steps and the swaps 7,900 s (2.2 h).
+
+Repeatability. The clone's synthesis netlist and its floorplan, global
+placement, placement-repair and placed databases (``1_2_yosys.v``,
+``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_4_place_resized.odb``,
+``3_place.odb``) are byte for byte those of the cache that release 1.1 was
+built from, under the same stage keys, and its tree-stage database
+(``4_cts.odb``) is byte for byte that of lab run cts-balance, which ran the
+same commit's tree stage in another folder on the cache's placement. The
+flow repeats exactly at its pinned thread counts; no figure below differs
+from release 1.1 for any reason other than the changed scripts.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's timer, ps)
+     - Setup SS
+     - Hold FF
+     - Other
+   * - ECO round (``5_4_eco.txt``)
+     - -195.8 to -73.8
+     - -16.8 to +0.2
+     - 491 cells added, 586 output buffers moved, 2,242 nets routed again,
+       0 markers; slew pins 325 to 169
+   * - mending round (``5_4_mend.txt``)
+     - -73.8 to -74.2
+     - +0.9 to +6.8
+     - 131 cells added (28 slew buffers), 240 nets routed again, 0
+       markers; slew pins 169 to 12
+   * - routed clock ECO (``5_4_clock.txt``)
+     - -74.2 to -74.2
+     - +6.7 to +6.7
+     - 3 changes: ``clock_match_39`` (BUFx3) and ``clock_leaf_173`` to
+       RVT, ``clock_gate_clone_13`` (ICGx8DC) to SLVT; skew at SS 85.0 to
+       71.8, at FF 62.8 to 61.4 (with the RAM points); insertion at SS
+       341.5 to 336.9
+   * - threshold swaps (``5_5_swap.txt``)
+     - -74.2 to +5.2
+     - +6.7 to +6.7
+     - 173 swaps, one of them the slew driver; setup endpoints under 5 ps
+       173 to 0, from 5 to 10 ps 59 to 67; SLVT 7.23% to 7.50%; leakage at
+       SS 3.300 to 3.310 mW; slew pins 12 to 0
+   * - final report (``final_slack.txt``, ``final_clock.txt``)
+     - +5.2
+     - +4.1
+     - core_clk at SS: insertion 265.1 to 336.9, skew 71.8 (flops alone and
+       with the RAM points); at FF: 144.2 to 191.6, skew 47.4 over flops,
+       61.4 with the RAM points; hold cells 3.29% of the cell area
+
+The tree came out with 85.0 ps of skew at SS after the mending round,
+against 81.1 ps before the clock ECO in release 1.1's lineage: the same
+group (``clock_match_39``, now on BUFx3 after the gate-level sizing) was
+still the earliest. The clock ECO reached its 72 ps target in three steps.
+Hold at FF stood at 6.7 ps after the mending round, under the flow's 10 ps
+margin, so the clock ECO's floor held it there.
+
+First sign-off run (f50ba85)
+----------------------------
+
+The first ``make signoff`` in the clone stopped in its sign-off run with
+one failing group, electrical::
+
+   fail slew/func/SS: 12 pins over; worst _095937_/A 0.3357 ns (at most 0.32), _095933_/A 0.3357 ns (at most 0.32)
+   fail slew/shift/SS: 12 pins over; worst _095937_/A 0.3357 ns (at most 0.32), _095933_/A 0.3357 ns (at most 0.32)
+
+All 12 pins are on one net: the read-capture flop
+``u_plane_array.u_ram_p3_h1.read_data[50]`` (SDFHx1, LVT) drives 11 loads.
+The net was within the limit when the mending round listed the nets over
+it, and over the limit after that round's repairs and new routes; the round
+buffers only the nets that it listed before repair. Sixteen other groups had passed by then (slack 36 of 36, lvs,
+equiv, crossings and the rest); the run and the release run beside it were
+stopped. The threshold swap stage now gives the driver of each net over
+the limit the next faster threshold of its footprint (commit 1d9bb27): the
+flop went to SLVT, and the swap stage's check found no pin over the limit.
+
+The comment above that step in ``flow/route_swap.tcl`` says that repair had
+changed the net's pins; the net was in fact within the limit before the
+mending round, as written here. The comment is left as built, since any
+change to the file changes the swap stage's key and every key after it.

@@ -11,9 +11,13 @@ retry on it. The block is one flat ASAP7 level, `amla_rre`, with 20 plane RAMs
 (`fakeram_256x64`), one reference RAM (`fakeregfile_64x64`) and about 55,000
 standard cells at 1.06 GHz (943 ps).
 
-![Routed amla_rre, release 1.1](runs/final_release_1_1.png)
+![Routed amla_rre, release 1.2](runs/final_release_1_2.png)
 
-(The flow's final-report picture of the release 1.1 database, scaled down with ImageMagick.)
+(The routed database of release 1.2, drawn by `make final-picture`: plane
+RAMs in grey in the north and south rows with their halos, the reference RAM
+at the east end of the central band, standard cells (blue), flops (orange),
+buffers (green), the `core_clk` trunk's routed wires (purple: root, center,
+six branches and the taps) and the pins (red). Power wires are not drawn.)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), what chip
@@ -23,29 +27,29 @@ architecture in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1, commit 14711ea, was built and judged from a clean checkout
-(record `runs/release_1_1.rst`; release notes in
-[doc/release_notes.rst](doc/release_notes.rst)). Its whole sign-off run
-ended with SIGNOFF PASS (28 checks pass), and the release run (`signoff run --release`) with
-SIGNOFF PASS (29 checks pass). **The sign-off command signs the block off.** One of the
-project's own checks fails: the clock report's skew at SS, 81.1 ps against
-80 ps, which the sign-off command does not judge (its own skew figure is
-73.1 ps), so `make signoff` ends with a failing status.
+Release 1.1, commit 14711ea, is the signed-off release: its whole sign-off
+run and its release run ended with SIGNOFF PASS (record
+`runs/release_1_1.rst`), with one own check failing, the clock report's skew
+at SS (81.1 ps against 80 ps).
+
+Release 1.2 is being built: the flow of commit 1d9bb27 (RTL of df63e0c)
+was rebuilt from an empty build folder in a fresh clone (record
+`runs/release_1_2.rst`). Its flow's final report reads setup +5.2 ps at SS,
+hold +4.1 ps at FF and a clock skew of 71.8 ps at SS over flops and RAM
+internal points (insertion 336.9 ps). Its sign-off run, own checks and
+hand-off had not ended when this README was written, so no sign-off figure
+of release 1.2 is given here; the table below is still release 1.1's.
 
 The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of 253.476 x
-169.020 um, with the core's origin at (3.240, 2.160) um. The fourth pass
-(record `runs/fourth_pass_bins4.rst`) kept the third pass's placement, tree
-and routes and redid the routed ECO in three steps: a repair round with the
-output buffers moved to their pins, followed by a whole new route; a mending
-round (slew and hold repair on the extracted parasitics, new routes for its
-243 changed nets alone); threshold swaps that keep every wire.
-
-Closed since release 1.0: hold (-9.4 ps to +7.3 ps at FF), data slew (99
-pins over to none), reg_clk clock-pin slew (75.3 ps to 46.3 ps at TT), and the hand-off's model check
-(every port figure within 5 ps or 2% at SS and FF).
-Open: the own clock report's skew, 81.1 ps against 80 ps at SS (in
-`signoff/pending`); sign-off's own skew figure is 73.1 ps.
+169.020 um, with the core's origin at (3.240, 2.160) um. The flow after
+detailed route has four stamped steps: a routed ECO round (output buffers
+moved to their pins, repair, a whole new route), a mending round (slew and
+hold repair on the extracted parasitics, new routes for its changed nets
+alone), a routed clock ECO (threshold changes of clock cells that trim the
+skew on the extracted parasitics, every wire kept) and threshold swaps that
+aim at 5 ps of setup at SS and speed up the driver of any net over the
+slew limit (every wire kept).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,39 +78,22 @@ Open: the own clock report's skew, 81.1 ps against 80 ps at SS (in
 | hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.2 / 5.9 ps early (`program_out[11]`); LEF and SDC checks pass | release 1.1 `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
-views and are estimates. Setup at SS passes by 0.06 ps; the flow's own
-final report read -0.2 ps on the same database (an input port path from
-`decoder_ready`), so the margin is within the two timers' difference.
+views and are estimates.
 
-What limits the open item, and what was tried (each attempt is in the run
-records):
-
-- Clock skew at SS, own clock report (limit 80 ps over flops and RAM
-  internal points): 73 ps at the tree stage and 69 at global route; routed,
-  80.3 ps in the second pass, 90.2 ps in the third (release 1.0, the
-  trunk at three widths on M6/M7 and the ECO round's whole new route moved
-  five trunk taps 12 to 14 ps later), 81.1 ps in the fourth. Attempts: the
-  tree builder's own structure (four runs, `runs/clock_tree_bins4.rst`),
-  the designed trunk (`runs/clock_tree_designed.rst`), the wider trunk
-  (`runs/third_pass_bins4.rst`). The earliest group, the four flops behind
-  `clock_match_39` at 257.9 ps, sets it (the next group is at 262.7 ps, the
-  latest flop at 339.0 ps); the RAM lead of the plan (review R13) was not
-  built.
+Open in release 1.1: the own clock report's skew at SS, 81.1 ps against
+80 ps (in `signoff/pending`); the routed clock ECO of release 1.2 brings it
+to 71.8 ps on the flow's final report (record `runs/release_1_2.rst`).
 
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
-placement made legal without the placement stage's repair (9 s, against
-the 25 minutes of repair and detailed placement that CI ran before), and
-`make signoff` holds the flow's placed database to the same rules. A
-clean-clone trial of commit 99164f3 (empty HOME) passed in 2,738 s (46
-minutes) at low priority beside a 14-thread detailed route, in which
-synthesis took 11 minutes, the floorplan 6 and global placement 15; the
-same stages took 4.4, 1.5 and 7.5 minutes in the logs of the build that the
-routed database comes from, so a run on an idle machine should take about
-25 minutes (an estimate, not measured), against an aim of 20. CI on the
-commits before this change passed in 2,918 and 3,303 s. The global-placement check leaves out, in `shift`, 5,888 endpoints behind clock gates held open
-by `scan_en` and 2,183 scan data inputs, which OpenSTA does not time there.
-Sign-off's own `constrained` check covers both modes on the routed block.
+placement made legal without the placement stage's repair, and `make
+signoff` holds the flow's placed database to the same rules. A clean-clone trial of commit 99164f3 (empty HOME) passed in 2,738 s at
+low priority beside a detailed route; an idle machine's time has not been
+measured yet. The
+global-placement check leaves out, in `shift`, 5,888 endpoints behind clock
+gates held open by `scan_en` and 2,183 scan data inputs, which OpenSTA does
+not time there. Sign-off's own `constrained` check covers both modes on the
+routed block.
 
 ## Layout of the repository
 
@@ -138,6 +125,8 @@ SIGNOFF PASS.
 | `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
 | `make function` | signoff lock, design, bench, mutants and coverage on the RTL |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
+| `make flow-keys` | the content key of each flow stage |
+| `make final-picture` | the routed block with its RAMs, cells and clock trunk, as in the picture above |
 | `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
