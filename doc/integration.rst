@@ -440,8 +440,10 @@ points in the arrival tables and the model arcs through the RAMs. The power
 and IR figures use the memory team's power estimate and are estimates too.
 
 Release 1.1 is signed off by the sign-off command (SIGNOFF PASS), with the
-own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.2 is
-being built (record Release 1.2): its flow's final report and own clock
-report give 71.8 ps at SS; its sign-off run had not ended when these notes
-were written. The targets table in the README, section Status, gives the
-measured figure against every limit.
+own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.2
+(record Release 1.2) closes that skew (71.8 ps at SS) but is not signed off:
+its sign-off runs fail on one DRC marker (V1.S.2) and four M6 spacing
+violations between clock trunk nets and signal nets, both in
+``signoff/pending``. Its pins, outline and RAM placement are those of
+release 1.1, and every view is written again from its database. The targets table in the
+README, section Status, gives the measured figure against every limit.

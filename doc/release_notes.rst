@@ -15,11 +15,45 @@ gives the threshold swaps a setup target of 5 ps at SS, and lets the swaps
 speed up the driver of a net over the slew limit. The pins, the outline,
 the RAM placement and the hand-off's contents are unchanged.
 
-The rebuild's flow and own clock report give a skew of 71.8 ps at SS and
-61.4 ps at FF over flops and RAM internal points (insertion 336.9 ps),
-setup +5.2 ps at SS and hold +4.1 ps at FF on the flow's timer. Its
-sign-off run had not ended when these notes were written; release 1.1
-stays the signed-off release until it has.
+**Release 1.2 is not signed off.** Its whole sign-off run and its release
+run ended with SIGNOFF FAIL (26 and 27 checks pass; routing and drc fail), on one
+DRC marker (V1.S.2 at (24.51, 157.51) um) and four M6 spacing violations
+between the trunk nets ``clock_branch_0_net`` and ``clock_branch_5_net``
+and four signal nets. Both stand in ``signoff/pending``; the detailed
+router had reported none. Release 1.1 stays the signed-off release.
+
+What release 1.2 closes, on the rebuild's sign-off run and own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - Clock skew at SS, own clock report (flops and RAM points)
+     - 80 ps
+     - 81.1 ps
+     - 71.8 ps
+   * - Clock skew at FF, same
+     - 80 ps
+     - 65.1 ps
+     - 61.4 ps
+   * - Clock insertion at SS
+     - 350 ps
+     - 339.0 ps
+     - 336.9 ps
+   * - Setup at SS, sign-off / flow's final report
+     - 0 ps
+     - +0.06 / -0.2 ps
+     - +4.81 / +5.2 ps
+   * - Hold at FF, sign-off
+     - 0 ps
+     - +7.3 ps
+     - +6.6 ps
+
+The hand-off's contents are those of release 1.1; its checks on this release had not ended when these notes were written.
 
 Release 1.1
 ===========

@@ -305,7 +305,7 @@ the rest ran alone, except the release run beside the sign-off run:
      - 602 s and 3 s
      - 6fe2b5ef547200c3, 13e67e0aa0b2d34f
    * - sign-off run, own checks, floorplan rules, hand-off
-     - not ended at this commit
+     - sign-off run 2,217 s; the rest had not ended at this commit
      - -
 
 The flow through detailed route took 8,655 s (2.4 h); the three routed ECO
@@ -391,3 +391,147 @@ The comment above that step in ``flow/route_swap.tcl`` says that repair had
 changed the net's pins; the net was in fact within the limit before the
 mending round, as written here. The comment is left as built, since any
 change to the file changes the swap stage's key and every key after it.
+
+Sign-off run and release run (1d9bb27)
+--------------------------------------
+
+``make signoff`` at 1d9bb27, sign-off run (2,217 s; the release run ran
+beside it)::
+
+   SIGNOFF FAIL amla_rre (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run, ``signoff run signoff/amla_rre.toml --release``::
+
+   SIGNOFF FAIL amla_rre (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both fail on the same two layout items; every other check passes, slack
+(36 of 36), clocks (16 of 16), electrical (13 of 13), LVS, IR, power,
+equivalence, the bench, gate-level simulation and mutants among them:
+
+- drc, ``rule/V1.S.2``: one marker at (24.51, 157.51) um, two V1 vias
+  corner to corner. The M2 end of ``clock_tap_24_net`` ends there at a cell
+  pin's access. The deck ran on 98 of the die's 486 windows.
+- routing, ``rules/Metal_Spacing/M6``: four M6 spacing violations, each
+  between a trunk net and a signal net: ``clock_branch_0_net`` with
+  ``_006282_`` (24.732, 7.680 um) and ``net16823`` (65.183, 34.080 um),
+  ``clock_branch_5_net`` with ``net16834`` (156.889, 132.992 um) and
+  ``net9204`` (154.260, 132.992 um).
+
+The detailed router reported 0 violations after each of its three runs
+(detailed route, ECO round, mending round), so neither came from a step
+that reported a marker. Release 1.1's databases passed both checks. Both
+items stand in ``signoff/pending``; a routed ECO step that reroutes the
+nets at those points is the planned mend, and was not run in this session.
+
+Own checks and hand-off
+-----------------------
+
+``make own-checks`` in the same run::
+
+   scan-sim: FAIL iverilog stopped with exit code 67, see build/checks/scan/compile.log:
+   reset-sim: PASS
+   hold-buffers: PASS 3.29% of standard-cell area, limit under 10%
+   slvt-share: PASS 7.50% of cells in SLVT, limit 35%
+   utilization: PASS 52.55% of a 253.5 x 169.0 um core, target 52%
+   clock-report: PASS insertion and skew within 350 and 80 ps at SS and FF in func.sdc shift.sdc
+
+The scan-shift check could not compile the netlist: the tree's gate-level
+sizing had chosen ICGx5p33DC, ICGx6p67DC and ICGx8DC gates and the clock
+ECO an SLVT one, and the project's clock gate models covered only three
+kit gates. Commit c772fe2 adds a model for every ICG size and threshold;
+``make own-checks`` was then run again in the clone on the same
+databases::
+
+   (not ended at this commit)
+
+The clock report, at SS and FF in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - core_clk SS (func and shift)
+     - 336.9
+     - 71.8 over 7,631 flops and 22 RAM internal points
+   * - core_clk FF (func and shift)
+     - 205.6
+     - 61.4 over the same (47.4 over the flops alone)
+   * - reg_clk SS
+     - 182.1
+     - 48.7 over 122 flops
+   * - reg_clk FF
+     - 93.5
+     - 28.4
+
+The floorplan rules on the placed database: ``check_floorplan: all rules
+met``. ``make handoff``:
+
+Not ended at this commit.
+
+Comparison with release 1.1
+---------------------------
+
+Sign-off figures of the two databases (release 1.1 from its sign-off run,
+release 1.2 from this one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup, SS / TT / FF (ps)
+     - +0.06 / +103.0 / +151.4
+     - +4.81 / +105.2 / +152.4
+   * - Hold, FF / TT / SS (ps)
+     - +7.3 / +16.2 / +22.2
+     - +6.6 / +11.6 / +20.9
+   * - Clock skew, own clock report, SS / FF (ps)
+     - 81.1 / 65.1
+     - 71.8 / 61.4
+   * - Insertion, own clock report, SS (ps)
+     - 339.0
+     - 336.9
+   * - Clock skew, sign-off's figure (ps)
+     - 73.1
+     - 62.6
+   * - Port register skew (ps)
+     - 38.1
+     - 38.3
+   * - Clock-pin slew, TT (ps)
+     - 46.3
+     - 50.9
+   * - IR drop, VDD at SS
+     - 2.14% (13.5 mV)
+     - 2.17% (13.7 mV)
+   * - Placed cells / cell area / utilization
+     - 63,767 / 8,705.8 um2 / 54.1%
+     - 63,841 / 8,716.6 um2 / 54.1%
+   * - Wire length / vias
+     - 635,694 um / 678,087
+     - 637,376 um / 679,036
+   * - Routing violations (sign-off), DRC markers judged
+     - 0, 0
+     - 4, 1
+   * - Power / leakage / clock power (mW)
+     - 117.3 / 3.40 / 3.89
+     - 117.3 / 3.40 / 3.77
+   * - SLVT share, hold-cell area
+     - 7.38%, 3.20%
+     - 7.50%, 3.29%
+
+Every difference comes from the changed scripts: synthesis and placement
+are byte for byte those of release 1.1, and from the tree stage on the tree
+sizing (46e8b82), the clock ECO, the swap target (f50ba85) and the slew
+swap (1d9bb27) change the database. Setup at SS is now positive on both
+timers (+4.81 ps at sign-off, +5.2 ps on the flow's), hold at FF lost 0.7
+ps, and the skew fell by 9.3 ps at SS. No stage key missed an input: each
+stage that ran again did so because a file that its key covers changed,
+and each stage before the tree stage kept its key and its bytes.
+
+``make ci``
+-----------
+
+Not measured at this commit.

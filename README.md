@@ -27,18 +27,23 @@ architecture in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1, commit 14711ea, is the signed-off release: its whole sign-off
-run and its release run ended with SIGNOFF PASS (record
-`runs/release_1_1.rst`), with one own check failing, the clock report's skew
-at SS (81.1 ps against 80 ps).
+Release 1.1, commit 14711ea, stays the signed-off release: its whole
+sign-off run and its release run ended with SIGNOFF PASS (record
+`runs/release_1_1.rst`), with the own clock report's skew at SS open (81.1
+ps against 80 ps).
 
-Release 1.2 is being built: the flow of commit 1d9bb27 (RTL of df63e0c)
-was rebuilt from an empty build folder in a fresh clone (record
-`runs/release_1_2.rst`). Its flow's final report reads setup +5.2 ps at SS,
-hold +4.1 ps at FF and a clock skew of 71.8 ps at SS over flops and RAM
-internal points (insertion 336.9 ps). Its sign-off run, own checks and
-hand-off had not ended when this README was written, so no sign-off figure
-of release 1.2 is given here; the table below is still release 1.1's.
+Release 1.2, the flow of commit 1d9bb27 (RTL of df63e0c), was rebuilt from
+an empty build folder in a fresh clone, every stage from committed files
+(record `runs/release_1_2.rst`). **It is not signed off**: its whole
+sign-off run and its release run ended with SIGNOFF FAIL, each on the same
+two layout items, one DRC marker (V1.S.2) and four M6 spacing violations
+between trunk nets and signal nets, which the detailed router did not
+report. Every other sign-off check passes, and the two items stand in
+`signoff/pending`. It closes the own clock report's skew (71.8 ps at SS,
+61.4 ps at FF, both modes) and puts setup at SS above zero on both timers
+(+4.81 ps at sign-off, +5.2 ps on the flow's). The table below is from
+that rebuild's sign-off run and own checks, on commit 1d9bb27's databases
+(own checks re-run with the clock gate models of c772fe2).
 
 The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of 253.476 x
@@ -53,36 +58,51 @@ slew limit (every wire kept).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.1 sign-off run |
+| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.2 rebuild, sign-off run |
 | utilization of the core | 52% | 52.55% (own check), 54.1% with the ECO's cells (sign-off) | same |
-| floorplan, pin and scan rules | all met | all met, 16 chains of 117 to 509 flops | same, on the placed database |
-| setup, SS | 0 ps or better | +0.06 ps (TT +103 ps, FF +151 ps) | same |
-| hold, FF | 0 ps or better | +7.3 ps (SS +22.2 ps) | same |
-| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 339.0 ps / **81.1 ps** (open) | same, flow's final report |
-| clock skew, FF, with RAM points | 80 ps | 65.1 ps | same |
-| clock skew, sign-off's figure | 80 ps | 73.1 ps | same |
-| port register skew | 47 ps | 38.1 ps | same |
-| clock-pin slew, TT | 60 ps | 46.3 ps | same |
+| floorplan, pin and scan rules | all met | all met, 16 chains | same, on the placed database |
+| setup, SS | 0 ps or better | +4.81 ps (TT +105.2 ps, FF +152.4 ps); flow's final report +5.2 ps | same |
+| hold, FF | 0 ps or better | +6.6 ps (TT +11.6 ps, SS +20.9 ps) | same |
+| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 336.9 ps / 71.8 ps, both modes | same, own checks |
+| clock skew, FF, with RAM points | 80 ps | 61.4 ps | same |
+| clock skew, sign-off's figure | 80 ps | 62.6 ps | same |
+| port register skew | 47 ps | 38.3 ps | same |
+| clock-pin slew, TT | 60 ps | 50.9 ps | same |
 | data slew, SS | 320 ps | pass, no pin over | same |
-| DRC, LVS, routing, parasitics | clean | pass (0 markers, 0 open nets) | same |
-| IR drop, VDD at SS | 3% | 2.14% (13.5 mV) | same |
-| power, sign-off workload | - | 117.3 mW (102.6 mW of it in the RAMs, with the estimates) | same |
-| hold buffers | under 10% of cell area | 3.20% | same, own check |
-| SLVT share | 35% | 7.38% | same, own check |
+| DRC | no class beyond a stock block's | **1 marker, V1.S.2** (open) | same |
+| routing | clean | **4 M6 spacing violations** (open) | same |
+| LVS, parasitics | clean | pass | same |
+| IR drop, VDD at SS | 3% | 2.17% (13.7 mV) | same |
+| power, sign-off workload | - | 117.3 mW (estimates for the RAMs) | same |
+| hold buffers | under 10% of cell area | 3.29% | same, own check |
+| SLVT share | 35% | 7.50% | same, own check |
 | job length, no backpressure | 3,000 cycles | 2,917 cycles | same |
 | last sense beat to offset update | 16 cycles | 15 cycles | same |
-| bench runs, RTL and gate-level, scan shift, reset | all pass | pass | same |
+| bench runs, RTL and gate-level, reset | all pass | pass | same |
+| scan shift through all chains (own check) | pass | not judged yet: the re-run had not ended at this commit | same databases, own checks re-run |
 | mutants, all modules / control logic | 85% / 70% | 100% / 90% | same |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.2 / 5.9 ps early (`program_out[11]`); LEF and SDC checks pass | release 1.1 `make handoff` |
+| hand-off model check, SS / FF | 5 ps or 2% | not judged yet: `make handoff` had not ended at this commit | same, `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
 
-Open in release 1.1: the own clock report's skew at SS, 81.1 ps against
-80 ps (in `signoff/pending`); the routed clock ECO of release 1.2 brings it
-to 71.8 ps on the flow's final report (record `runs/release_1_2.rst`).
+Open (each in `signoff/pending`, figures from the release 1.2 rebuild):
+
+- DRC, V1.S.2: one marker at (24.51, 157.51) um, where the M2 end of
+  `clock_tap_24_net` meets a cell pin's access.
+- Routing, M6 spacing: four violations between the trunk nets
+  `clock_branch_0_net` and `clock_branch_5_net` and four signal nets.
+
+Both are to be mended by a routed ECO step that reroutes the nets at those
+points; it was not run. The routers' own checks read 0 markers after each
+of the three detailed routes.
+
+Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.8 ps
+at SS; three threshold changes of clock cells by the routed clock ECO, on a
+tree whose gate-level cells are now sized too), and setup at SS with a
+margin on both timers (the swaps aim at 5 ps).
 
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
