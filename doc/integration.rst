@@ -126,11 +126,13 @@ their hold check cut by the constraints, so they show as cut on both sides.
 Accuracy of the timing models
 -----------------------------
 
-On the release database (record Release 1.1) the model check passes at both
-corners: every port figure is within the tolerance, the largest difference
-being clock-to-output on ``program_out[11]``, the model 5.2 ps early at SS
-(flat 544.1 ps, 2% = 10.9 ps) and 5.9 ps early at FF (flat 323.0 ps, 2% =
-6.5 ps). Setup and hold at the inputs agree within 0.5 ps.
+On the release 1.2 database (record Release 1.2) the model check passes at
+both corners: every port figure is within the tolerance, the largest
+difference being clock-to-output on ``program_out[0]``, the model 5.8 ps
+early at SS (flat 562.1 ps, 2% = 11.2 ps) and 5.6 ps early at FF (flat
+316.4 ps, 2% = 6.3 ps). Setup and hold at the inputs agree within 0.5 ps.
+On release 1.1 the largest was ``program_out[11]``, 5.2 ps early at SS and
+5.9 ps at FF.
 
 The model leaves out the wire between an output's last cell and its pin.
 The routed ECO therefore puts each output port's buffer next to its pin, so

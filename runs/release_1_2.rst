@@ -1,10 +1,14 @@
 Release 1.2
 ===========
 
-Release 1.2 closes the own clock report's skew at SS, gives the threshold
-swaps a setup target of their own, and is rebuilt from an empty build
-folder. The RTL is that of commit df63e0c, as in release 1.1. No limit,
-uncertainty, derate, budget or hold margin was changed.
+Release 1.2 (flow of commit 1d9bb27) closes the own clock report's skew at
+SS, gives the threshold swaps a setup target of their own, and was rebuilt
+from an empty build folder. The RTL is that of commit df63e0c, as in
+release 1.1. No limit, uncertainty, derate, budget or hold margin was
+changed. **It is not signed off**: both sign-off runs of the rebuild ended
+with SIGNOFF FAIL on one DRC marker and four M6 spacing violations (section
+Sign-off run and release run below); every other check of the sign-off
+command and every own check passes.
 
 Where the skew came from (release 1.1 database)
 -----------------------------------------------
@@ -305,7 +309,7 @@ the rest ran alone, except the release run beside the sign-off run:
      - 602 s and 3 s
      - 6fe2b5ef547200c3, 13e67e0aa0b2d34f
    * - sign-off run, own checks, floorplan rules, hand-off
-     - sign-off run 2,217 s; the rest had not ended at this commit
+     - 3,586 s (sign-off run 2,217 s); own checks again 404 s
      - -
 
 The flow through detailed route took 8,655 s (2.4 h); the three routed ECO
@@ -421,7 +425,7 @@ The detailed router reported 0 violations after each of its three runs
 (detailed route, ECO round, mending round), so neither came from a step
 that reported a marker. Release 1.1's databases passed both checks. Both
 items stand in ``signoff/pending``; a routed ECO step that reroutes the
-nets at those points is the planned mend, and was not run in this session.
+nets at those points is the planned mend; it has not been built yet.
 
 Own checks and hand-off
 -----------------------
@@ -440,9 +444,15 @@ sizing had chosen ICGx5p33DC, ICGx6p67DC and ICGx8DC gates and the clock
 ECO an SLVT one, and the project's clock gate models covered only three
 kit gates. Commit c772fe2 adds a model for every ICG size and threshold;
 ``make own-checks`` was then run again in the clone on the same
-databases::
+databases (404 s)::
 
-   (not ended at this commit)
+   scan-sim: PASS 16 chains shift 256 bits each, netlist build/checks/scan/netlist.v from build/flow/results/asap7/amla_rre/bins4/6_final.odb
+   reset-sim: PASS
+   hold-buffers: PASS 3.29% of standard-cell area, limit under 10%
+   slvt-share: PASS 7.50% of cells in SLVT, limit 35%
+   utilization: PASS 52.55% of a 253.5 x 169.0 um core, target 52%
+   clock-report: PASS insertion and skew within 350 and 80 ps at SS and FF in func.sdc shift.sdc
+   own-checks: PASS
 
 The clock report, at SS and FF in both modes:
 
@@ -466,9 +476,26 @@ The clock report, at SS and FF in both modes:
      - 28.4
 
 The floorplan rules on the placed database: ``check_floorplan: all rules
-met``. ``make handoff``:
+met``. ``make handoff``::
 
-Not ended at this commit.
+   lef-check: PASS 1228 pins (1266 shapes) as in the database, closed on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP
+   model-check: PASS ss model: 1698 port figures within 5 ps or 2%
+   model-check: PASS ff model: 1698 port figures within 5 ps or 2%
+   sdc-check: PASS amla_rre_func_ss.sdc: read cleanly, worst setup 5.16 ps (project SDC 5.16), hold 17.14 ps (project SDC 17.14)
+   sdc-check: PASS amla_rre_func_ff.sdc: read cleanly, worst setup 155.22 ps (project SDC 155.22), hold 4.54 ps (project SDC 4.54)
+   sdc-check: PASS amla_rre_shift_ss.sdc: read cleanly, worst setup 388.41 ps (project SDC 388.41), hold 20.92 ps (project SDC 20.92)
+   sdc-check: PASS amla_rre_shift_ff.sdc: read cleanly, worst setup 621.86 ps (project SDC 621.86), hold 10.28 ps (project SDC 10.28)
+   handoff: PASS views in build/handoff
+
+The model check's largest difference is clock-to-output on
+``program_out[0]``: the model 5.8 ps early at SS (flat 562.1 ps) and 5.6
+ps early at FF (flat 316.4 ps), within 2% of each. The SDC check's hold
+figures are the project constraints' own (4.54 ps at FF in ``func`` on the
+flow's timer; sign-off read +6.6 ps).
+
+``make signoff`` at 1d9bb27 ended with status 2 (4,400 s wall from the
+threshold swaps on, the sign-off run 2,217 s of it): from the sign-off run's
+FAIL and the scan-shift check.
 
 Comparison with release 1.1
 ---------------------------

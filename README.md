@@ -79,11 +79,11 @@ slew limit (every wire kept).
 | job length, no backpressure | 3,000 cycles | 2,917 cycles | same |
 | last sense beat to offset update | 16 cycles | 15 cycles | same |
 | bench runs, RTL and gate-level, reset | all pass | pass | same |
-| scan shift through all chains (own check) | pass | not judged yet: the re-run had not ended at this commit | same databases, own checks re-run |
+| scan shift through all chains (own check) | pass | pass, 16 chains of 256 bits (re-run with the models of c772fe2) | same databases, own checks re-run |
 | mutants, all modules / control logic | 85% / 70% | 100% / 90% | same |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | not judged yet: `make handoff` had not ended at this commit | same, `make handoff` |
+| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.8 / 5.6 ps early (`program_out[0]`); LEF and SDC checks pass | same, `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
