@@ -312,7 +312,7 @@ the rest ran alone, except the release run beside the sign-off run:
      - 3,586 s (sign-off run 2,217 s); own checks again 404 s
      - -
 
-The flow through detailed route took 8,655 s (2.4 h); the three routed ECO
+The flow through detailed route took 8,645 s (2.4 h); the three routed ECO
 steps and the swaps 7,900 s (2.2 h).
 
 Repeatability. The clone's synthesis netlist and its floorplan, global
@@ -561,4 +561,42 @@ and each stage before the tree stage kept its key and its bytes.
 ``make ci``
 -----------
 
-Not measured at this commit.
+A clean clone of commit fe7cab2 (``make ci`` is the same at every later
+commit of this release), a build folder of its own that started empty, an
+empty ``HOME``, and nothing else running on the machine: ``.ci/run``
+passed in 1,459 s (24.3 minutes), against an aim of 20 minutes. Its steps,
+from the stamps and reports of that clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ends at
+     - Takes
+   * - model tests, case files, RAM views
+     - 39 s
+     - 39 s
+   * - synthesis
+     - 327 s
+     - 288 s
+   * - floorplan
+     - 577 s
+     - 250 s
+   * - global placement with the scan chains
+     - 1,133 s
+     - 556 s
+   * - early sign-off run on the global placement
+     - 1,278 s
+     - 145 s
+   * - global placement made legal, floorplan rules
+     - 1,286 s
+     - 8 s
+   * - global-placement check
+     - 1,459 s
+     - 173 s
+   * - beside them: lock, design, bench, coverage, mutants
+     - 512 s
+     - 473 s
+
+The flow's chain through global placement (18.3 minutes) sets the time;
+global placement (9.3 minutes) and synthesis (4.8) are most of it.

@@ -96,7 +96,7 @@ Open (each in `signoff/pending`, figures from the release 1.2 rebuild):
   `clock_branch_0_net` and `clock_branch_5_net` and four signal nets.
 
 Both are to be mended by a routed ECO step that reroutes the nets at those
-points; it was not run. The routers' own checks read 0 markers after each
+points; that step has not been built yet. The routers' own checks read 0 markers after each
 of the three detailed routes.
 
 Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.8 ps
@@ -107,9 +107,13 @@ margin on both timers (the swaps aim at 5 ps).
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
 placement made legal without the placement stage's repair, and `make
-signoff` holds the flow's placed database to the same rules. A clean-clone trial of commit 99164f3 (empty HOME) passed in 2,738 s at
-low priority beside a detailed route; an idle machine's time has not been
-measured yet. The
+signoff` holds the flow's placed database to the same rules. A clean clone of commit fe7cab2 with an empty build folder and an empty
+HOME, with nothing else running on the 15-core machine, passed `.ci/run`
+in 1,459 s (24.3 minutes), over the aim of 20. The flow's chain sets that
+time: synthesis 4.8 minutes, floorplan 4.2, global placement 9.3, the
+early sign-off run 2.4 and the global-placement check 2.9; the function
+checks (bench, coverage and mutants, 7.9 minutes) run beside it (record
+`runs/release_1_2.rst`, section `make ci`). The
 global-placement check leaves out, in `shift`, 5,888 endpoints behind clock
 gates held open by `scan_en` and 2,183 scan data inputs, which OpenSTA does
 not time there. Sign-off's own `constrained` check covers both modes on the
