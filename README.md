@@ -13,7 +13,8 @@ standard cells at 1.06 GHz (943 ps).
 
 ![Routed amla_rre, release 1.2](runs/final_release_1_2.png)
 
-(The routed database of release 1.2, drawn by `make final-picture`: plane
+(The routed database of release 1.2, from the rebuild of commit 1d9bb27 in
+record `runs/release_1_2.rst`, drawn by `make final-picture`: plane
 RAMs in grey in the north and south rows with their halos, the reference RAM
 at the east end of the central band, standard cells (blue), flops (orange),
 buffers (green), the `core_clk` trunk's routed wires (purple: root, center,
