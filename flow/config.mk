@@ -135,6 +135,14 @@ export CLOCK_ECO_STEPS = 40
 # the worst path by a few ps, so the swaps aim 5 ps above zero.
 export SWAP_SETUP_MARGIN_PS = 5
 
+# Routed wire ECO
+# flow/route_wire.tcl: a router V1 cut whose corner lies closer than this to
+# a V1 cut inside a cell's pin is routed again (the kit's V1 corner rules ask
+# 23 to 30 nm, by the cuts' M2 end caps), and the most routes before the
+# stage fails.
+export WIRE_ECO_V1_CORNER_NM = 30
+export WIRE_ECO_ATTEMPTS = 3
+
 # Finishing
 # The reference RAM has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
