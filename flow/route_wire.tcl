@@ -7,16 +7,19 @@
 #   64 nm on M6 and M7, and the router holds the trunk's neighbours to
 #   that; but the trunk wire there is 96 nm wide, and the kit's spacing
 #   table asks 72 nm beside any wire wider than 33 nm. Here the rule's
-#   spacing on each layer is raised to the table's value for the rule's
-#   width on that layer, and each neighbour that stands closer is routed
+#   spacing on each layer where it sets a width is raised to the table's
+#   value for that width, and each neighbour that stands closer is routed
 #   again. The detailed route stage keeps the doubled spacing (changing it
-#   there means routing the whole block again).
+#   there means routing the whole block again). The raised rule alone did
+#   not move the neighbours (three of four came back at 64 nm in the first
+#   form of this step), so each is also kept out of the track beside the
+#   trunk wire while it is routed.
 # - via: a router V1 cut placed on a clock gate's CLK pin, at a corner
 #   18 to 26 nm from a V1 cut drawn inside the pin, where the kit's V1
 #   corner rules ask 23 to 30 nm. The router does not count the cell's own
 #   cuts. The net is routed again with a V1 blockage over the cut that it
-#   used, so that it reaches the pin elsewhere; the blockages are removed
-#   before the database is written.
+#   used, so that it reaches the pin elsewhere.
+# The blockages are removed before the database is written.
 # flow/wire_sites.py lists both kinds on the whole block. Each net that it
 # lists loses its wires and is routed again by the detailed router along
 # its global route, every other wire kept (the router may still move a
@@ -53,7 +56,7 @@ set raised {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set layer_rule [$rule getLayerRule $layer]
-  if {$layer_rule eq "NULL"} continue
+  if {$layer_rule eq "NULL" || [$layer_rule getWidth] == 0} continue
   set need [$layer getSpacing [$layer_rule getWidth] 0]
   if {$need > [$layer_rule getSpacing]} {
     lappend raised "[$layer getName] [$layer_rule getSpacing] to $need nm"
@@ -85,7 +88,6 @@ set blockages {}
 set rerouted {}
 set found_first {}
 set violations 0
-set v1 [$tech findLayer V1]
 for {set attempt 1} {1} {incr attempt} {
   write_db $scratch
   set sites [find_sites $scratch $reports/5_6_wire_sites_$attempt.tsv]
@@ -102,10 +104,8 @@ for {set attempt 1} {1} {incr attempt} {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route_wire: no net $name" }
     dict set nets $name $net
-    if {$kind eq "via"} {
-      lappend blockages [odb::dbObstruction_create $block $v1 \
-        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    }
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -146,7 +146,7 @@ puts $report "Routed wire ECO (flow/route_wire.tcl)"
 puts $report "clock_trunk spacing raised: [join $raised {, }]"
 puts $report "sites found on the input: [llength $found_first]"
 foreach site $found_first { puts $report "  [join $site { }]" }
-puts $report "routes: [expr {$attempt - 1}], V1 blockages while routing: [llength $blockages]"
+puts $report "routes: [expr {$attempt - 1}], blockages while routing: [llength $blockages]"
 puts $report "nets routed again: [dict size $rerouted] [lsort [dict keys $rerouted]]"
 puts $report "router violations after the last route: $violations"
 puts $report "sites left: 0"

@@ -2,17 +2,18 @@
 
 Run by openroad -python on a routed database. Two kinds of site are listed,
 one a line, tab-separated (kind, net, layer, box in um, other side, gap in
-nm):
+nm). The box is what the net must keep out of when it is routed again:
 
 - spacing: a wire of a net without a non-default rule that runs closer to a
   wire of a net with one (the clock trunk) than the kit's spacing table asks
   for the trunk wire's width. The detailed router keeps the rule's own
   spacing there, which on M6 and M7 (twice the minimum, 64 nm) is below the
-  table's 72 nm for a wire wider than 33 nm.
+  table's 72 nm for a wire wider than 33 nm. The box is the part of the
+  wire that runs beside the trunk wire, out to that spacing.
 - via: a router V1 cut whose corner lies closer than --v1-corner-nm to a V1
   cut drawn inside a cell's pin, with neither overlapping the other in x or
   y. The router does not see the cell's own cuts; the kit's V1 corner rules
-  do.
+  do. The box is the cut.
 
 With --expect-none, the script fails if any site is found.
 """
@@ -129,7 +130,15 @@ def main():
             dx, dy = gap(box, other_box)
             distance = math.hypot(dx, dy)
             if 0 < distance < need:
-                sites.append(("spacing", other, layer.getName(), other_box, name, distance))
+                keep_out = list(other_box)
+                if dy > 0 or dx == dy:
+                    keep_out[0] = max(other_box[0], box[0] - need)
+                    keep_out[2] = min(other_box[2], box[2] + need)
+                if dx > 0 or dx == dy:
+                    keep_out[1] = max(other_box[1], box[1] - need)
+                    keep_out[3] = min(other_box[3], box[3] + need)
+                keep_out = tuple(keep_out)
+                sites.append(("spacing", other, layer.getName(), keep_out, name, distance))
 
     cell_cuts = 0
     for inst in block.getInsts():
