@@ -11,6 +11,8 @@ BUILD := build
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/layout.mk
+include eco/eco.mk
 
 .PHONY: help ci ci-layout model-test cases cases-check function early floorplan-check floorplan-check-early signoff
 

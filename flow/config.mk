@@ -143,6 +143,17 @@ export SWAP_SETUP_MARGIN_PS = 5
 export WIRE_ECO_V1_CORNER_NM = 30
 export WIRE_ECO_ATTEMPTS = 3
 
+# ECO 1
+# eco/eco1/layout.tcl: the gate and inverter that each formatter lane gets,
+# and the margins that repair around the change aims at on the extracted
+# database. The margins sit under the release database's own worst slack
+# (setup +5.2 ps at SS, hold +4.1 ps at FF on the flow's timer), so that
+# repair acts only on paths that the change made worse.
+export ECO1_OR_CELL = OR2x2_ASAP7_75t_R
+export ECO1_INV_CELL = INVx1_ASAP7_75t_R
+export ECO1_SETUP_MARGIN_PS = 4
+export ECO1_HOLD_MARGIN_PS = 3
+
 # Finishing
 # The reference RAM has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
