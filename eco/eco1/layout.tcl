@@ -6,8 +6,8 @@
 # the output register's select) and that net's loads, with the lane's
 # several1 register as the second input. Every start cell stays where it
 # is: the new cells go to free sites near their loads with every other cell
-# locked, repair may only add cells or swap thresholds within a footprint,
-# and only the nets whose pins changed are routed again.
+# locked, setup repair may only swap thresholds and add buffers, and only
+# the nets whose pins changed are routed again.
 # Reads ECO_BASE_ODB; writes 5_route.odb of this flow variant, its SPEF
 # eco1.spef and the record eco1.txt.
 
@@ -133,15 +133,17 @@ close $record
 puts "eco1: 128 gates and $inverters inverters added"
 
 # Repair around the change
-# The new nets are estimated from placement until they are routed. Start
-# cells keep their footprint (threshold swaps only) and no start buffer is
-# removed, so that no start cell moves.
+# The new nets are estimated from placement until they are routed. A start
+# cell sized up would have to move, so setup repair swaps thresholds and
+# adds buffers only (with sizing allowed, 12 start cells were resized and 4
+# of them moved in a trial on the release database). No start buffer is
+# removed.
 legalize_changed $block $cells_before
 estimate_parasitics -placement
 read_parasitics_file $results/eco1_base.spef eco1
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS) -match_cell_footprint \
+repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS) -sequence vt_swap,buffer,split \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN_PS) -match_cell_footprint -skip_buffer_removal
 set mended [mend_hold $block eco1_hold eco1]
