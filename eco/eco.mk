@@ -16,7 +16,7 @@ ECO1_SOURCE_KEY := $(shell $(PYTHON_EXE) flow/stage_key.py --config flow/config.
 ECO1_SOURCE_STAMP := $(ECO1_BUILD)/src-$(ECO1_SOURCE_KEY)
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(filter %.sv,$(shell git ls-tree --name-only $(ECO1_TREE) rtl/)))
 
-.PHONY: eco1-src eco1-model-test eco1-function eco1-synth eco1-bench-demo
+.PHONY: eco1-src eco1-model-test eco1-function eco1-synth eco1-bench-demo eco1-netlist-demo
 
 # ECO 1: a cell that flips more than once goes to the decoder with rel = 1
 eco1-src: $(ECO1_SOURCE_STAMP)
@@ -47,20 +47,39 @@ eco1-synth: $(ECO1_SOURCE_STAMP)
 # such cells. ECO1_DEMO_FILES takes a netlist and its cell models in place of
 # the RTL.
 ECO1_DEMO := $(ECO1_BUILD)/bench-demo
-ECO1_DEMO_FILES ?= rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v scripts/clock_gate_model.v $(ECO1_RTL)
+ECO1_DEMO_FILES ?= $(RAM_MODELS) $(CLOCK_GATE_MODEL) $(ECO1_RTL)
 ECO1_DEMO_TESTS := valley malformed
+
+# Bench build, runs and judgement: folder, files, target name, design
+define eco1_demo_run
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --Mdir $(1)/obj --top-module amla_rre_tb -o bench \
+	  $(2) tb/amla_rre_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; echo "$(3): FAIL the bench does not build"; exit 1; }
+	for test in $(ECO1_DEMO_TESTS); do \
+	  timeout 300 $(1)/obj/bench +test=$$test > $(1)/$$test.log 2>&1 || true; \
+	  grep -m 3 "^BENCH" $(1)/$$test.log || true; \
+	done
+	$(PYTHON) eco/eco1/multi_flip_mismatches.py --cases tests/cases --model model --target $(3) --design '$(4)' \
+	  $(addprefix $(1)/,$(addsuffix .log,$(ECO1_DEMO_TESTS))) | tee $(1)/summary.txt
+endef
 
 eco1-bench-demo: $(ECO1_SOURCE_STAMP)
 	rm -rf $(ECO1_DEMO)
 	mkdir -p $(ECO1_DEMO)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	  --Mdir $(ECO1_DEMO)/obj --top-module amla_rre_tb -o bench \
-	  $(ECO1_DEMO_FILES) tb/amla_rre_tb.sv > $(ECO1_DEMO)/build.log 2>&1 \
-	  || { tail -20 $(ECO1_DEMO)/build.log; echo "eco1-bench-demo: FAIL the bench does not build"; exit 1; }
-	for test in $(ECO1_DEMO_TESTS); do \
-	  timeout 300 $(ECO1_DEMO)/obj/bench +test=$$test > $(ECO1_DEMO)/$$test.log 2>&1 || true; \
-	  grep -m 3 "^BENCH" $(ECO1_DEMO)/$$test.log || true; \
-	done
-	$(PYTHON) eco/eco1/multi_flip_mismatches.py --cases tests/cases --model model \
-	  $(addprefix $(ECO1_DEMO)/,$(addsuffix .log,$(ECO1_DEMO_TESTS))) | tee $(ECO1_DEMO)/summary.txt
+	$(call eco1_demo_run,$(ECO1_DEMO),$(ECO1_DEMO_FILES),eco1-bench-demo,the patched RTL)
+
+# The same on the ECO's gate-level netlist, with cell models made from the
+# kit's Liberty. The netlist is named, not built, so a missing one fails here.
+ECO1_NETLIST_DEMO := $(ECO1_BUILD)/netlist-demo
+ECO1_DEMO_NETLIST ?= $(ECO1_RESULTS)/6_named.v
+ECO1_CELL_MODELS := $(ECO1_NETLIST_DEMO)/cells.v
+ECO1_NETLIST_FILES = $(RAM_MODELS) $(CLOCK_GATE_MODEL) $(ECO1_CELL_MODELS) $(ECO1_DEMO_NETLIST)
+
+eco1-netlist-demo:
+	$(call require,$(ECO1_DEMO_NETLIST) $(call kit_libs,SS) $(RAM_MODELS) $(CLOCK_GATE_MODEL),eco1-netlist-demo)
+	rm -rf $(ECO1_NETLIST_DEMO)
+	mkdir -p $(ECO1_NETLIST_DEMO)
+	$(PYTHON) eco/eco1/cell_models.py $(ECO1_DEMO_NETLIST) --liberty $(call kit_libs,SS) --out $(ECO1_CELL_MODELS)
+	$(call eco1_demo_run,$(ECO1_NETLIST_DEMO),$(ECO1_NETLIST_FILES),eco1-netlist-demo,the netlist $(ECO1_DEMO_NETLIST))

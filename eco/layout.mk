@@ -64,9 +64,13 @@ ECO1_HANDOFF := HANDOFF_FLOW= HANDOFF_ODB=$(ECO1_NAMED_ODB) HANDOFF_GDS=$(ECO1_R
 
 .PHONY: eco1-signoff eco1-own-checks eco1-handoff
 
+# The frozen bench must fail on the ECO's netlist at multi-flip cells only.
 eco1-own-checks: $(ECO1_NAMED_STAMP)
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/scan_chains.txt
-	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO1_FINAL_ODB) CHECKS=$(ECO1_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO1_FINAL_ODB) CHECKS=$(ECO1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-netlist-demo || status=1; \
+	exit $$status
 
 eco1-handoff: $(ECO1_NAMED_STAMP)
 	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)

@@ -106,6 +106,8 @@ def main():
     parser.add_argument("logs", nargs="+", type=Path)
     parser.add_argument("--cases", type=Path, default=Path("tests/cases"))
     parser.add_argument("--model", type=Path, default=Path("model"))
+    parser.add_argument("--target", default="eco1-bench-demo", help="name in the verdict line")
+    parser.add_argument("--design", default="the patched RTL", help="what the bench ran on")
     args = parser.parse_args()
 
     sys.path.insert(0, str(args.model.resolve()))
@@ -122,9 +124,9 @@ def main():
         else:
             print(summary)
     if failed:
-        print("eco1-bench-demo: FAIL the bench did not fail on multi-flip cells alone")
+        print(f"{args.target}: FAIL the bench did not fail on multi-flip cells alone")
         return 1
-    print("eco1-bench-demo: PASS the frozen bench fails on the patched RTL, at multi-flip cells (nf > 1) only")
+    print(f"{args.target}: PASS the frozen bench fails on {args.design}, at multi-flip cells (nf > 1) only")
     return 0
 
 
