@@ -138,10 +138,8 @@ export SWAP_SETUP_MARGIN_PS = 5
 # Routed wire ECO
 # flow/route_wire.tcl: a router V1 cut whose corner lies closer than this to
 # a V1 cut inside a cell's pin is routed again (the kit's V1 corner rules ask
-# 23 to 30 nm, by the cuts' M2 end caps), and the most routes before the
-# stage fails.
+# 23 to 30 nm, by the cuts' M2 end caps).
 export WIRE_ECO_V1_CORNER_NM = 30
-export WIRE_ECO_ATTEMPTS = 3
 
 # ECO 1
 # eco/eco1/layout.tcl: the gate and inverter that each formatter lane gets,

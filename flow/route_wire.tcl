@@ -12,7 +12,7 @@
 #   again. The detailed route stage keeps the doubled spacing (changing it
 #   there means routing the whole block again). The raised rule alone did
 #   not move the neighbours (three of four came back at 64 nm in the first
-#   form of this step), so each is also kept out of the track beside the
+#   form of this step), so each is also kept out of the tracks beside the
 #   trunk wire while it is routed.
 # - via: a router V1 cut placed on a clock gate's CLK pin, at a corner
 #   18 to 26 nm from a V1 cut drawn inside the pin, where the kit's V1
@@ -23,9 +23,8 @@
 # flow/wire_sites.py lists both kinds on the whole block. Each net that it
 # lists loses its wires and is routed again by the detailed router along
 # its global route, every other wire kept (the router may still move a
-# neighbour's wire where it must). The list is made again after each
-# route; the stage fails if it is not empty after WIRE_ECO_ATTEMPTS routes,
-# or if the router reports a violation.
+# neighbour's wire where it must). The stage fails if the router reports a
+# violation or if the list, made again on the result, is not empty.
 # Reads 5_5_swap.odb and the routed clock ECO's SPEF (the swaps keep every
 # wire); writes 5_route.odb, its SPEF 5_6_wire.spef and the report
 # 5_6_wire.txt.
@@ -78,43 +77,43 @@ proc find_sites {odb out} {
   return $sites
 }
 
+# Sites and blockages
+# The router reads blockages once a session: a second detailed_route in the
+# same session routed a net across one made after the first. So every
+# blockage is made before the one route, and a spacing site's net is kept
+# out of the track on the trunk wire's other side too (in the first form of
+# this step, one net moved there).
+set scratch $::env(RESULTS_DIR)/5_6_wire_scratch.odb
+write_db $scratch
+set sites [find_sites $scratch $reports/5_6_wire_sites.tsv]
+file delete $scratch
+set found [llength [lsearch -all -not -index 0 $sites mirror]]
+puts "route_wire: $found sites"
+set blockages {}
+set rerouted {}
+foreach site $sites {
+  lassign $site kind name layer x0 y0 x1 y1 other distance
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "route_wire: no net $name" }
+  dict set rerouted $name $net
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route_wire: [dict size $rerouted] nets to route again: [dict keys $rerouted]"
+
+# Detailed route of those nets
+# A pin of an untouched net can lose its access point (DRT-1231). That
+# net's wires go too, and the router runs again.
 set drc_report $reports/5_6_wire_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-set scratch $::env(RESULTS_DIR)/5_6_wire_scratch.odb
-set blockages {}
-set rerouted {}
-set found_first {}
 set violations 0
-for {set attempt 1} {1} {incr attempt} {
-  write_db $scratch
-  set sites [find_sites $scratch $reports/5_6_wire_sites_$attempt.tsv]
-  file delete $scratch
-  if {$attempt == 1} { set found_first $sites }
-  puts "route_wire: attempt $attempt, [llength $sites] sites"
-  if {[llength $sites] == 0} break
-  if {$attempt > $::env(WIRE_ECO_ATTEMPTS)} {
-    error "route_wire: [llength $sites] sites left after $::env(WIRE_ECO_ATTEMPTS) routes"
-  }
-  set nets {}
-  foreach site $sites {
-    lassign $site kind name layer x0 y0 x1 y1 other distance
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "route_wire: no net $name" }
-    dict set nets $name $net
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set rerouted $name 1
-  }
-  puts "route_wire: [dict size $nets] nets to route again: [dict keys $nets]"
-
-  # A pin of an untouched net can lose its access point (DRT-1231). That
-  # net's wires go too, and the router runs again.
+if {[dict size $rerouted] > 0} {
   file delete $drc_report
   foreach try {1 2 3} {
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} break
@@ -126,7 +125,7 @@ for {set attempt 1} {1} {incr attempt} {
       set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
       puts "route_wire: $name has no access point, [$net getName] is routed again"
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      dict set rerouted [$net getName] 1
+      dict set rerouted [$net getName] $net
     }
   }
   if {![file exists $drc_report]} { error "route_wire: no $drc_report" }
@@ -137,6 +136,11 @@ foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 if {![design_is_routed]} { error "route_wire: nets are left unrouted" }
 write_db $::env(RESULTS_DIR)/5_route.odb
 
+# No site may be left.
+exec $::env(OPENROAD_EXE) -python -no_init -no_splash $::flow_dir/wire_sites.py \
+  --odb $::env(RESULTS_DIR)/5_route.odb --out $reports/5_6_wire_sites_after.tsv \
+  --v1-corner-nm $::env(WIRE_ECO_V1_CORNER_NM) --expect-none >@ stdout 2>@ stderr
+
 # Timing after
 read_extracted $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_6_wire.spef route_wire
 report_corner_slack $reports/5_6_wire_slack_after.txt
@@ -144,9 +148,9 @@ report_corner_slack $reports/5_6_wire_slack_after.txt
 set report [open $reports/5_6_wire.txt w]
 puts $report "Routed wire ECO (flow/route_wire.tcl)"
 puts $report "clock_trunk spacing raised: [join $raised {, }]"
-puts $report "sites found on the input: [llength $found_first]"
-foreach site $found_first { puts $report "  [join $site { }]" }
-puts $report "routes: [expr {$attempt - 1}], blockages while routing: [llength $blockages]"
+puts $report "sites found on the input: $found"
+foreach site $sites { puts $report "  [join $site { }]" }
+puts $report "blockages while routing: [llength $blockages]"
 puts $report "nets routed again: [dict size $rerouted] [lsort [dict keys $rerouted]]"
 puts $report "router violations after the last route: $violations"
 puts $report "sites left: 0"

@@ -9,7 +9,9 @@ nm). The box is what the net must keep out of when it is routed again:
   for the trunk wire's width. The detailed router keeps the rule's own
   spacing there, which on M6 and M7 (twice the minimum, 64 nm) is below the
   table's 72 nm for a wire wider than 33 nm. The box is the part of the
-  wire that runs beside the trunk wire, out to that spacing.
+  wire that runs beside the trunk wire, out to that spacing. A mirror line
+  follows with the same track on the trunk wire's other side, which the
+  net must keep out of too.
 - via: a router V1 cut whose corner lies closer than --v1-corner-nm to a V1
   cut drawn inside a cell's pin, with neither overlapping the other in x or
   y. The router does not see the cell's own cuts; the kit's V1 corner rules
@@ -42,6 +44,26 @@ def gap(a, b):
     dx = max(b[0] - a[2], a[0] - b[2], 0)
     dy = max(b[1] - a[3], a[1] - b[3], 0)
     return dx, dy
+
+
+def mirror_box(keep_out, trunk):
+    """The same track on the trunk wire's other side, or None at a corner."""
+    x0, y0, x1, y1 = keep_out
+    if x1 > trunk[0] and x0 < trunk[2]:
+        if y0 >= trunk[3]:
+            top = trunk[1] - (y0 - trunk[3])
+            return (x0, top - (y1 - y0), x1, top)
+        if y1 <= trunk[1]:
+            bottom = trunk[3] + (trunk[1] - y1)
+            return (x0, bottom, x1, bottom + (y1 - y0))
+    if y1 > trunk[1] and y0 < trunk[3]:
+        if x0 >= trunk[2]:
+            right = trunk[0] - (x0 - trunk[2])
+            return (right - (x1 - x0), y0, right, y1)
+        if x1 <= trunk[0]:
+            left = trunk[2] + (trunk[0] - x1)
+            return (left, y0, left + (x1 - x0), y1)
+    return None
 
 
 class Grid:
@@ -139,6 +161,9 @@ def main():
                     keep_out[3] = min(other_box[3], box[3] + need)
                 keep_out = tuple(keep_out)
                 sites.append(("spacing", other, layer.getName(), keep_out, name, distance))
+                mirror = mirror_box(keep_out, box)
+                if mirror:
+                    sites.append(("mirror", other, layer.getName(), mirror, name, distance))
 
     cell_cuts = 0
     for inst in block.getInsts():
@@ -169,13 +194,16 @@ def main():
             um = [f"{v / dbu:.3f}" for v in box]
             out.write("\t".join([kind, net, layer, *um, other, f"{distance * 1000.0 / dbu:.1f}"]) + "\n")
     spacing = sum(1 for s in sites if s[0] == "spacing")
+    via = sum(1 for s in sites if s[0] == "via")
     print(f"wire_sites: {len(trunk)} trunk wires on {', '.join(sorted(rule_layers))}, "
-          f"{cell_cuts} V1 cuts in cell pins; {spacing} spacing sites, {len(sites) - spacing} via sites")
+          f"{cell_cuts} V1 cuts in cell pins; {spacing} spacing sites, {via} via sites")
     for kind, net, layer, box, other, distance in sites:
+        if kind == "mirror":
+            continue
         print(f"wire_sites: {kind} {net} {layer} ({box[0] / dbu:.3f}, {box[1] / dbu:.3f}) "
               f"{other} {distance * 1000.0 / dbu:.1f} nm")
-    if args.expect_none and sites:
-        sys.exit(f"wire_sites: {len(sites)} sites left in {args.odb}")
+    if args.expect_none and spacing + via:
+        sys.exit(f"wire_sites: {spacing + via} sites left in {args.odb}")
 
 
 if __name__ == "__main__":
