@@ -11,8 +11,8 @@ ECO1_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(RTL_FILES))' \
   RAM_CLOCK_PS='fakeram_256x64 $(PLANE_RAM_CLOCK_PS) fakeregfile_64x64 $(REFERENCE_RAM_CLOCK_PS)' $(FLOW_ARGS)
 
-ECO1_KEY := $(call STAGE_KEY,--section 'ECO 1' --value $(FINAL_KEY) eco/eco1/layout.tcl flow/eco_procs.tcl \
-  flow/eco_extract.tcl flow/clock_report.tcl)
+ECO1_KEY := $(call STAGE_KEY,--section 'ECO 1' --section 'Routed wire ECO' --value $(FINAL_KEY) eco/eco1/layout.tcl \
+  eco/eco1/trunk_bands.py flow/wire_sites.py flow/eco_procs.tcl flow/eco_extract.tcl flow/clock_report.tcl)
 ECO1_FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(ECO1_KEY) flow/final_report.tcl flow/clock_report.tcl)
 ECO1_NAMED_KEY := $(call STAGE_KEY,--value $(ECO1_FINAL_KEY) flow/net_names.tcl)
 ECO1_STAMP := $(ECO1_STAMPS)/eco1-$(ECO1_KEY)
@@ -32,7 +32,7 @@ $(ECO1_STAMP): $(FINAL_STAMP)
 	rm -f $(ECO1_STAMPS)/eco1-* $(ECO1_STAMPS)/final-* $(ECO1_STAMPS)/named-*
 	mkdir -p $(ECO1_RESULTS) $(ECO1_STAMPS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(ECO1_ORFS) NUM_CORES=$(ROUTE_THREADS) ECO_BASE_ODB=$(abspath $(FINAL_ODB)) ECO_FLOW_DIR=$(CURDIR)/flow \
+	$(ECO1_ORFS) NUM_CORES=$(ROUTE_THREADS) ECO_BASE_ODB=$(abspath $(FINAL_ODB)) ECO_FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco/eco1 \
 	  RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl run > $(FLOW_BUILD)/$(ECO1_VARIANT)-layout.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(ECO1_VARIANT)-layout.log; exit 1; }
 	cat $(ECO1_REPORTS)/eco1.txt

@@ -3,13 +3,13 @@
 
 # Each formatter lane gets one OR gate between the net that carries its
 # rel[0] (u_formatter.word[3 lane + 1], which feeds the four buffer slots and
-# the output register's select) and that net's loads, with the lane's
+# the output register's input multiplexer) and that net's loads, with the lane's
 # several1 register as the second input. Every start cell stays where it
 # is: the new cells go to free sites near their loads with every other cell
 # locked, setup repair may only swap thresholds and add buffers, and only
 # the nets whose pins changed are routed again.
 # Reads ECO_BASE_ODB; writes 5_route.odb of this flow variant, its SPEF
-# eco1.spef and the record eco1.txt.
+# eco1.spef, the record eco1.txt and the list of changes eco1_changes.txt.
 
 set flow_dir [file normalize $::env(ECO_FLOW_DIR)]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -156,6 +156,33 @@ foreach net $touched {
 puts "eco1: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
+# Trunk bands
+# The router holds a net to the trunk rule's spacing (64 nm on M6 and M7)
+# where the kit's table asks 72 nm beside a trunk wire, so in the region of
+# the change the tracks beside each wide trunk wire are blocked while the
+# router runs (flow/route_wire.tcl gives the history).
+set die [$block getDieArea]
+set region [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set region [list [expr {min([lindex $region 0], [$box xMin])}] [expr {min([lindex $region 1], [$box yMin])}] \
+      [expr {max([lindex $region 2], [$box xMax])}] [expr {max([lindex $region 3], [$box yMax])}]]
+  }
+}
+set margin [expr {10 * $dbu}]
+set region_um [lmap value $region sign {-1 -1 1 1} { expr {($value + $sign * $margin) / double($dbu)} }]
+exec $::env(OPENROAD_EXE) -python -no_init -no_splash $::env(ECO_DIR)/trunk_bands.py --odb $::env(ECO_BASE_ODB) \
+  --out $reports/eco1_trunk_bands.tsv --region {*}$region_um >@ stdout 2>@ stderr
+set blockages {}
+foreach line [split [string trim [read_report $reports/eco1_trunk_bands.tsv]] \n] {
+  if {[llength $line] != 5} { error "eco1: unparsed trunk band: $line" }
+  lassign $line layer bx0 by0 bx1 by1
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]]
+}
+puts "eco1: [llength $blockages] trunk bands blocked in ([join $region_um {, }]) um"
+
 # Detailed route of the changed nets
 # A pin of an untouched net can lose its access point (DRT-1231). That
 # net's wires go too, and the router runs again.
@@ -181,11 +208,16 @@ foreach attempt {1 2 3} {
 }
 if {![file exists $drc_report]} { error "eco1: no $drc_report" }
 set violations [regexp -all {violation type:} [read_report $drc_report]]
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $results/5_route.odb
+
+# No wire beside a trunk wire or V1 cut beside a pin's own cut may be left.
+exec $::env(OPENROAD_EXE) -python -no_init -no_splash $flow_dir/wire_sites.py --odb $results/5_route.odb \
+  --out $reports/eco1_wire_sites.tsv --v1-corner-nm $::env(WIRE_ECO_V1_CORNER_NM) --expect-none >@ stdout 2>@ stderr
 
 # Timing after
 read_extracted $results/5_route.odb $results/eco1.spef eco1
