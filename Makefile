@@ -61,7 +61,7 @@ floorplan-check-early: $(CI_LEGAL_STAMP)
 
 # The function checks, the release's and then ECO 1's, run beside the flow
 # through global placement, each with its thread count pinned (4 and 8).
-ci: model-test cases-check
+ci: model-test cases-check views
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
