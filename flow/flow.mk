@@ -88,7 +88,9 @@ ECO_KEY := $(call STAGE_KEY,--section 'Threshold swaps' --value $(CLOCK_ECO_KEY)
   flow/route_swap.tcl flow/swap_apply.tcl)
 WIRE_ECO_KEY := $(call STAGE_KEY,--section 'Routed wire ECO' --value $(ECO_KEY) flow/route_wire.tcl flow/wire_sites.py \
   flow/eco_procs.tcl flow/eco_extract.tcl)
-FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(WIRE_ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
+PATCH_ECO_KEY := $(call STAGE_KEY,--section 'Routed wire ECO' --value $(WIRE_ECO_KEY) flow/route_patch.tcl \
+  flow/patch_sites.py flow/wire_sites.py flow/eco_procs.tcl flow/eco_extract.tcl)
+FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(PATCH_ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
 VIEWS_STAMP := $(FLOW_BUILD)/stamps/views-$(VIEWS_KEY)
 SYNTH_STAMP := $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
@@ -105,12 +107,13 @@ ECO_MEND_STAMP := $(FLOW_STAMPS)/ecomend-$(ECO_MEND_KEY)
 CLOCK_ECO_STAMP := $(FLOW_STAMPS)/ecoclock-$(CLOCK_ECO_KEY)
 ECO_STAMP := $(FLOW_STAMPS)/eco-$(ECO_KEY)
 WIRE_ECO_STAMP := $(FLOW_STAMPS)/ecowire-$(WIRE_ECO_KEY)
+PATCH_ECO_STAMP := $(FLOW_STAMPS)/ecopatch-$(PATCH_ECO_KEY)
 FINAL_STAMP := $(FLOW_STAMPS)/final-$(FINAL_KEY)
 NAMED_KEY := $(call STAGE_KEY,--value $(FINAL_KEY) flow/net_names.tcl)
 NAMED_STAMP := $(FLOW_STAMPS)/named-$(NAMED_KEY)
 
 .PHONY: views synth floorplan early-db place place-report place-picture synth-cells \
-  floorplan-check-demo flow-keys flow-clean cts global-route route eco-round eco-mend clock-eco eco wire-eco final named final-picture final-layers-picture
+  floorplan-check-demo flow-keys flow-clean cts global-route route eco-round eco-mend clock-eco eco wire-eco patch-eco final named final-picture final-layers-picture
 
 views: $(VIEWS_STAMP)
 synth: $(SYNTH_STAMP)
@@ -125,6 +128,7 @@ eco-mend: $(ECO_MEND_STAMP)
 clock-eco: $(CLOCK_ECO_STAMP)
 eco: $(ECO_STAMP)
 wire-eco: $(WIRE_ECO_STAMP)
+patch-eco: $(PATCH_ECO_STAMP)
 final: $(FINAL_STAMP)
 named: $(NAMED_STAMP)
 
@@ -213,7 +217,7 @@ $(CI_LEGAL_STAMP): $(GLOBAL_PLACE_STAMP)
 
 # Detailed route and filler cells
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log; exit 1; }
@@ -228,7 +232,7 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
 # router does not see them (flow/route_wire.tcl). It reads the filled
 # database and writes the one that the final stage reads.
 $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log; exit 1; }
@@ -236,7 +240,7 @@ $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 $(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
-	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log; exit 1; }
@@ -248,7 +252,7 @@ $(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
 # kept (flow/swap_apply.tcl). The wires are those of the mending round, so
 # its SPEF is the new database's.
 $(CLOCK_ECO_STAMP): $(ECO_MEND_STAMP)
-	rm -f $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log; exit 1; }
 	SWAP_ODB=$(FLOW_RESULTS)/5_4_mend.odb SWAP_LIST=$(FLOW_RESULTS)/5_4_clock_changes.txt SWAP_OUT=$(FLOW_RESULTS)/5_4_clock.odb \
@@ -259,7 +263,7 @@ $(CLOCK_ECO_STAMP): $(ECO_MEND_STAMP)
 	touch $@
 
 $(ECO_STAMP): $(CLOCK_ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
 	SWAP_ODB=$(FLOW_RESULTS)/5_4_clock.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_5_swap.odb \
@@ -271,16 +275,28 @@ $(ECO_STAMP): $(CLOCK_ECO_STAMP)
 
 # Routed wire ECO: the wires that break the kit's spacing or V1 corner rules
 # where the router does not see them, routed again (flow/route_wire.tcl,
-# which lists them with flow/wire_sites.py).
+# which lists them with flow/wire_sites.py), then a second pass that counts
+# via pads and the router's patches too (flow/route_patch.tcl). The first
+# pass's database is kept as 5_6_wire.odb for the second; a build whose
+# first pass ran before it was kept takes it from 5_route.odb.
 $(WIRE_ECO_STAMP): $(ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_6_wire.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_wire.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-wire.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-wire.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_6_wire.odb
+	touch $@
+
+$(PATCH_ECO_STAMP): $(WIRE_ECO_STAMP)
+	rm -f $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/final-*
+	test -f $(FLOW_RESULTS)/5_6_wire.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_6_wire.odb
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_patch.tcl run \
+	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-patch.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-patch.log; exit 1; }
 	touch $@
 
 # Final database, netlist, parasitics, report and GDS
-$(FINAL_STAMP): $(WIRE_ECO_STAMP)
+$(FINAL_STAMP): $(PATCH_ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-final.log 2>&1 \
@@ -328,7 +344,7 @@ floorplan-check-demo: $(PLACE_STAMP)
 flow-keys:
 	@echo "views $(VIEWS_KEY) synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) global-place $(GLOBAL_PLACE_KEY) place $(PLACE_KEY)"
 	@echo "cts $(CTS_KEY) global-route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY)"
-	@echo "ecoround $(ECO_ROUND_KEY) ecomend $(ECO_MEND_KEY) ecoclock $(CLOCK_ECO_KEY) eco $(ECO_KEY) ecowire $(WIRE_ECO_KEY) final $(FINAL_KEY) named $(NAMED_KEY)"
+	@echo "ecoround $(ECO_ROUND_KEY) ecomend $(ECO_MEND_KEY) ecoclock $(CLOCK_ECO_KEY) eco $(ECO_KEY) ecowire $(WIRE_ECO_KEY) ecopatch $(PATCH_ECO_KEY) final $(FINAL_KEY) named $(NAMED_KEY)"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results/asap7/amla_rre/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \
