@@ -5,24 +5,30 @@ Amla-RRE release notes
 Release 1.2
 ===========
 
-Release 1.2 of ``amla_rre`` is commit 1d9bb27: the RTL of commit df63e0c at
-``NUM_BINS`` = 4, the flow of that commit and the routed database that it
-builds, rebuilt from an empty build folder in a fresh clone (record Release
-1.2 in ``runs/``). Against release 1.1 it changes the tree stage's sizing
-(gate-level cells sized as well as leaves), adds a routed clock ECO that
-trims the skew by threshold changes of clock cells with every wire kept,
-gives the threshold swaps a setup target of 5 ps at SS, and lets the swaps
-speed up the driver of a net over the slew limit. The pins, the outline,
-the RAM placement and the hand-off's contents are unchanged.
+Release 1.2 of ``amla_rre`` is the RTL of commit df63e0c at ``NUM_BINS`` =
+4 and the routed database of the flow of commit 4368c68, rebuilt from an
+empty build folder in a fresh clone (record Release 1.2 in ``runs/``).
+Against release 1.1 it changes the tree stage's sizing (gate-level cells
+sized as well as leaves), adds a routed clock ECO that trims the skew by
+threshold changes of clock cells with every wire kept, gives the threshold
+swaps a setup target of 5 ps at SS, lets the swaps speed up the driver of
+a net over the slew limit, and adds a routed wire ECO in two passes that
+routes again the wires next to the clock trunk, and the V1 cuts next to a
+clock gate's own cuts, that break the kit's rules where the detailed router
+does not see them. The pins, the outline, the RAM placement and the
+hand-off's contents are unchanged.
 
-**Release 1.2 is not signed off.** Its whole sign-off run and its release
-run ended with SIGNOFF FAIL (26 and 27 checks pass; routing and drc fail), on one
-DRC marker (V1.S.2 at (24.51, 157.51) um) and four M6 spacing violations
-between the trunk nets ``clock_branch_0_net`` and ``clock_branch_5_net``
-and four signal nets. Both stand in ``signoff/pending``; the detailed
-router had reported none. Release 1.1 stays the signed-off release.
+**Release 1.2 is not signed off.** The rebuild of commit 1d9bb27 failed
+sign-off on one DRC marker and four M6 spacing violations beside the clock
+trunk. The first pass of the wire ECO (commit 5f97981) removed them; its
+database passed every check of the whole sign-off run and the release run
+but one new M6 spacing violation (a 2 nm router patch 71 nm from a trunk
+wire, 72 nm asked), which stands in ``signoff/pending``. The second pass
+(commit 4368c68) routes that net again; the sign-off command has not run on
+its database. Release 1.1 stays the signed-off release.
 
-What release 1.2 closes, on the rebuild's sign-off run and own checks:
+What release 1.2 closes, on the sign-off run and own checks of the first
+wire ECO pass's database (5f97981):
 
 .. list-table::
    :header-rows: 1
@@ -35,23 +41,23 @@ What release 1.2 closes, on the rebuild's sign-off run and own checks:
    * - Clock skew at SS, own clock report (flops and RAM points)
      - 80 ps
      - 81.1 ps
-     - 71.8 ps
+     - 71.7 ps
    * - Clock skew at FF, same
      - 80 ps
      - 65.1 ps
-     - 61.4 ps
+     - 63.2 ps
    * - Clock insertion at SS
      - 350 ps
      - 339.0 ps
      - 336.9 ps
-   * - Setup at SS, sign-off / flow's final report
+   * - Setup at SS, sign-off / flow's timer
      - 0 ps
      - +0.06 / -0.2 ps
-     - +4.81 / +5.2 ps
+     - +4.12 / +5.2 ps
    * - Hold at FF, sign-off
      - 0 ps
      - +7.3 ps
-     - +6.6 ps
+     - +7.4 ps
 
 The hand-off's contents are those of release 1.1; every view is written again from the
 release 1.2 database. Its checks in the rebuild: the LEF check and the SDC

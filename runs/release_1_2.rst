@@ -1,14 +1,17 @@
 Release 1.2
 ===========
 
-Release 1.2 (flow of commit 1d9bb27) closes the own clock report's skew at
-SS, gives the threshold swaps a setup target of their own, and was rebuilt
-from an empty build folder. The RTL is that of commit df63e0c, as in
-release 1.1. No limit, uncertainty, derate, budget or hold margin was
-changed. **It is not signed off**: both sign-off runs of the rebuild ended
-with SIGNOFF FAIL on one DRC marker and four M6 spacing violations (section
-Sign-off run and release run below); every other check of the sign-off
-command and every own check passes.
+Release 1.2 closes the own clock report's skew at SS, gives the threshold
+swaps a setup target of their own, and was rebuilt from an empty build
+folder. The RTL is that of commit df63e0c, as in release 1.1. No limit,
+uncertainty, derate, budget or hold margin was changed. **It is not signed
+off.** The rebuild of commit 1d9bb27 failed sign-off on one DRC marker and
+four M6 spacing violations (section Sign-off run and release run). A routed
+wire ECO (commit 5f97981, section Routed wire ECO) removed all five, and the
+sign-off runs of its database passed every check but one new M6 spacing
+violation, which a second pass of the wire ECO routes again (section Second
+pass of the wire ECO). Sign-off has not yet run on the second pass's
+database.
 
 Where the skew came from (release 1.1 database)
 -----------------------------------------------
@@ -311,6 +314,18 @@ the rest ran alone, except the release run beside the sign-off run:
    * - sign-off run, own checks, floorplan rules, hand-off
      - 3,586 s (sign-off run 2,217 s); own checks again 404 s
      - -
+   * - threshold swaps again (output renamed to 5_5_swap.odb; byte for byte the earlier database)
+     - 288 s
+     - e279624048091278
+   * - routed wire ECO, first pass (5f97981)
+     - 3,146 s
+     - 745949f08ab89b46
+   * - final stage and net names (5f97981)
+     - 760 s
+     - 3c9a1bf162a27483, 01273e739088af1f
+   * - sign-off run and release run side by side; own checks
+     - 2,521 s and 2,464 s; 437 s
+     - -
 
 The flow through detailed route took 8,645 s (2.4 h); the three routed ECO
 steps and the swaps 7,900 s (2.2 h).
@@ -426,6 +441,108 @@ The detailed router reported 0 violations after each of its three runs
 that reported a marker. Release 1.1's databases passed both checks. Both
 items stand in ``signoff/pending``; a routed ECO step that reroutes the
 nets at those points is the planned mend; it has not been built yet.
+
+Routed wire ECO (``flow/route_wire.tcl``)
+-----------------------------------------
+
+Cause of the two layout items. Sign-off's routing check reads the wires
+without their non-default rules, so a trunk wire counts as a plain 96 nm
+wire, and the kit's M6 spacing table asks 72 nm beside any wire wider than
+33 nm. The trunk rule doubles the minimum spacing (64 nm on M6 and M7), and
+the detailed router held the trunk's neighbours to that rule alone: all
+four sites are signal wires on the track next to a trunk wire, 64 nm
+away. The DRC marker is a router V1 cut that lands on the M1 of a clock
+gate's CLK pin (``ICGx5p33DC``) 18 nm, corner to corner, from a V1 cut drawn
+inside the same pin. The router does not count the cell's own cuts, and the
+deck's V1 corner rules ask 23 to 30 nm. A search of the whole block
+(``flow/wire_sites.py``, which also found the four spacing sites exactly as
+sign-off listed them) found two more such cuts, on ``clock_tap_7_net``
+(20.6 nm) and ``clock_tap_54_net`` (25.5 nm), in windows that the deck had
+not drawn.
+
+Fix. A new stamped stage after the threshold swaps (``make wire-eco``,
+stage key 745949f08ab89b46) lists the sites on the whole block, raises the
+trunk rule's spacing to the table's 72 nm, blocks the offending cut and the
+tracks on both sides of the trunk wire over each site, removes the listed
+nets' wires and routes them again with every other wire kept, then lists
+the sites again and fails unless none is left. Two earlier forms of the
+step did not converge and were stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - What it did
+     - Result
+   * - raised trunk spacing, V1 blockage over each of the 3 cuts
+     - 7 nets routed again
+     - no V1 site left; 3 of the 4 signal wires came back 64 nm from the
+       trunk on the same track
+   * - blockage on each wire's own track, a second route for what is left
+     - 7 nets, then 1
+     - ``net16823`` moved to the track on the trunk wire's other side, 64 nm
+       away; the second route in the same session put it there again,
+       across its new blockage (the router reads blockages once a session)
+   * - every blockage before one route, both sides of the trunk (as built)
+     - 7 nets routed again, 11 blockages
+     - 0 sites left, 0 router violations
+
+The stage took 3,146 s, nearly all of it in the one detailed route (pin
+access 8 minutes, the router's first pass 19 minutes, peak 31 GB). Timing
+on the extracted database did not move on the flow's timer
+(``5_6_wire.txt``)::
+
+   slow setup wns 5.2 tns 0.0
+   slow hold wns 20.9 tns 0.0
+   fast setup wns 152.5 tns 0.0
+   fast hold wns 6.7 tns 0.0
+
+The raise of the trunk rule's spacing also sets the rule's spacing on the
+layers that the trunk does not use to the kit's minimum (the stage's report
+lists M1 to M4, M8, M9 and Pad next to M6 and M7). The detailed route stage
+still builds the trunk with the doubled spacing; the wire ECO stage mends
+what that leaves.
+
+Sign-off of the wire ECO's database (5f97981)
+---------------------------------------------
+
+The final stage and the net names ran again on the wire ECO's database
+(760 s), and the whole sign-off run and the release run ran side by side
+(2,521 s and 2,464 s)::
+
+   SIGNOFF FAIL amla_rre (not signed off): 26 passed; failed: drc; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL amla_rre (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- drc: no marker in the judged rules (``drc_violations`` 0). The check
+  fails only because the pending row for V1.S.2 had nothing left under it
+  ("remove the row"); the row is removed.
+- routing: one M6 spacing violation, ``clock_branch_0_net`` and
+  ``u_plane_array.u_ram_p8_h1.macro_data[34]`` at (25.632, 7.808) um. The
+  four listed sites are gone. The router moved this net while it routed
+  the listed ones, and a 2 nm patch on one of its via pads (``RECT ( -25
+  -16 -23 16 )`` in the DEF) stands 71 nm from the end of a trunk wire,
+  where the table asks 72 nm. The stage's own list reads wire segments
+  only, so it passed.
+
+Every other check passes in both runs. Against the rebuild of 1d9bb27,
+setup at SS reads +4.12 ps (+4.81 before), hold at FF +7.4 ps (+6.6),
+sign-off's clock skew 62.6 ps and its port skew 38.3 ps (both as before),
+IR drop 2.17%, wire length 637,378 um (+2 um). The seven nets routed again,
+three of them clock tap nets, moved the SS setup figure by 0.7 ps.
+
+Second pass of the wire ECO
+---------------------------
+
+``flow/route_patch.tcl`` (stamp ``ecopatch``) reads the first pass's
+database and lists every metal beside a trunk wire, via pads and the
+router's patches included (``flow/patch_sites.py``, which reads the
+patches from a DEF written in the session). On the first pass's final
+database it lists exactly the one site that sign-off found::
+
+   spacing u_plane_array.u_ram_p8_h1.macro_data\[34\] M6 25.667 7.808 25.669 7.840 clock_branch_0_net 71.0
+
+It then blocks the site, routes that net again in one route, and fails
+unless both lists are empty on the result.
 
 Own checks and hand-off
 -----------------------

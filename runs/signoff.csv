@@ -6,11 +6,11 @@ amla_rre,core_area_um2,42842.5
 amla_rre,die_area_um2,45070.1
 amla_rre,excepted_endpoints,308
 amla_rre,exceptions,14
-amla_rre,hold_slack_ns,0.006646
+amla_rre,hold_slack_ns,0.007404
 amla_rre,max_delays_ns,0.943
 amla_rre,period_ns,0.943
 amla_rre,power_mw,117.266
-amla_rre,setup_slack_ns,0.004809
+amla_rre,setup_slack_ns,0.004123
 amla_rre,synth_cells,56347
 amla_rre,timed_endpoints,35878
-amla_rre,wire_length_um,637376
+amla_rre,wire_length_um,637378

@@ -33,77 +33,90 @@ sign-off run and its release run ended with SIGNOFF PASS (record
 `runs/release_1_1.rst`), with the own clock report's skew at SS open (81.1
 ps against 80 ps).
 
-Release 1.2, the flow of commit 1d9bb27 (RTL of df63e0c), was rebuilt from
-an empty build folder in a fresh clone, every stage from committed files
-(record `runs/release_1_2.rst`). **It is not signed off**: its whole
-sign-off run and its release run ended with SIGNOFF FAIL, each on the same
-two layout items, one DRC marker (V1.S.2) and four M6 spacing violations
-between trunk nets and signal nets, which the detailed router did not
-report. Every other sign-off check passes, and the two items stand in
-`signoff/pending`. It closes the own clock report's skew (71.8 ps at SS,
-61.4 ps at FF, both modes) and puts setup at SS above zero on both timers
-(+4.81 ps at sign-off, +5.2 ps on the flow's). The table below is from
-that rebuild's sign-off run and own checks, on commit 1d9bb27's databases
-(own checks re-run with the clock gate models of c772fe2).
+Release 1.2 (RTL of df63e0c) was rebuilt from an empty build folder in a
+fresh clone, every stage from committed files (record
+`runs/release_1_2.rst`). **It is not signed off.** It closes the own clock
+report's skew (71.7 ps at SS, 63.2 ps at FF, both modes) and puts setup at
+SS above zero on both timers. The rebuild of commit 1d9bb27 failed sign-off
+on one DRC marker and four M6 spacing violations that the detailed router
+did not report. A routed wire ECO (commit 5f97981) removed all five, and
+the whole sign-off run and the release run of its database passed every
+check but one new M6 spacing violation, a 2 nm router patch 71 nm from a
+trunk wire (72 nm asked), which stands in `signoff/pending`. A second pass
+of the wire ECO (commit 4368c68) routes that net again; the sign-off
+command has not yet run on its database. The table below is from the
+sign-off run and the own checks of the wire ECO's database (commit
+5f97981).
 
 The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of 253.476 x
 169.020 um, with the core's origin at (3.240, 2.160) um. The flow after
-detailed route has four stamped steps: a routed ECO round (output buffers
+detailed route has six stamped steps: a routed ECO round (output buffers
 moved to their pins, repair, a whole new route), a mending round (slew and
 hold repair on the extracted parasitics, new routes for its changed nets
 alone), a routed clock ECO (threshold changes of clock cells that trim the
-skew on the extracted parasitics, every wire kept) and threshold swaps that
-aim at 5 ps of setup at SS and speed up the driver of any net over the
-slew limit (every wire kept).
+skew, every wire kept), threshold swaps that aim at 5 ps of setup at SS,
+and the two passes of the routed wire ECO, which route again the wires
+that break the kit's spacing and V1 corner rules where the router does not
+see them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.2 rebuild, sign-off run |
+| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.2, wire ECO (5f97981), sign-off run |
 | utilization of the core | 52% | 52.55% (own check), 54.1% with the ECO's cells (sign-off) | same |
-| floorplan, pin and scan rules | all met | all met, 16 chains | same, on the placed database |
-| setup, SS | 0 ps or better | +4.81 ps (TT +105.2 ps, FF +152.4 ps); flow's final report +5.2 ps | same |
-| hold, FF | 0 ps or better | +6.6 ps (TT +11.6 ps, SS +20.9 ps) | same |
-| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 336.9 ps / 71.8 ps, both modes | same, own checks |
-| clock skew, FF, with RAM points | 80 ps | 61.4 ps | same |
-| clock skew, sign-off's figure | 80 ps | 62.6 ps | same |
+| floorplan, pin and scan rules | all met | all met, 16 chains | rebuild of 1d9bb27, placed database (unchanged since) |
+| setup, SS | 0 ps or better | +4.12 ps (TT +105.4 ps, FF +153.1 ps); flow's timer +5.2 ps | 5f97981, sign-off run |
+| hold, FF | 0 ps or better | +7.4 ps (TT +11.8 ps, SS +20.9 ps) | same |
+| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 336.9 ps / 71.7 ps, both modes | same database, own checks |
+| clock skew, FF, with RAM points | 80 ps | 63.2 ps | same |
+| clock skew, sign-off's figure | 80 ps | 62.6 ps | 5f97981, sign-off run |
 | port register skew | 47 ps | 38.3 ps | same |
 | clock-pin slew, TT | 60 ps | 50.9 ps | same |
 | data slew, SS | 320 ps | pass, no pin over | same |
-| DRC | no class beyond a stock block's | **1 marker, V1.S.2** (open) | same |
-| routing | clean | **4 M6 spacing violations** (open) | same |
+| DRC | no class beyond a stock block's | pass, 0 markers judged | same |
+| routing | clean | **1 M6 spacing violation** (open, second pass built) | same |
 | LVS, parasitics | clean | pass | same |
-| IR drop, VDD at SS | 3% | 2.17% (13.7 mV) | same |
+| IR drop, VDD at SS | 3% | 2.17% (13.6 mV) | same |
 | power, sign-off workload | - | 117.3 mW (estimates for the RAMs) | same |
-| hold buffers | under 10% of cell area | 3.29% | same, own check |
-| SLVT share | 35% | 7.50% | same, own check |
-| job length, no backpressure | 3,000 cycles | 2,917 cycles | same |
+| hold buffers | under 10% of cell area | 3.29% | same database, own checks |
+| SLVT share | 35% | 7.50% | same |
+| job length, no backpressure | 3,000 cycles | 2,917 cycles | 5f97981, sign-off run |
 | last sense beat to offset update | 16 cycles | 15 cycles | same |
 | bench runs, RTL and gate-level, reset | all pass | pass | same |
-| scan shift through all chains (own check) | pass | pass, 16 chains of 256 bits (re-run with the models of c772fe2) | same databases, own checks re-run |
-| mutants, all modules / control logic | 85% / 70% | 100% / 90% | same |
+| scan shift through all chains (own check) | pass | pass, 16 chains of 256 bits | same database, own checks |
+| mutants, all modules / control logic | 85% / 70% | 100% / 90% | 5f97981, sign-off run |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.8 / 5.6 ps early (`program_out[0]`); LEF and SDC checks pass | same, `make handoff` |
+| hand-off model check, SS / FF | 5 ps or 2% | HANDOFF_MODEL | HANDOFF_RUN |
 
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
 
-Open (each in `signoff/pending`, figures from the release 1.2 rebuild):
+Open (in `signoff/pending`): routing, one M6 spacing violation between
+`clock_branch_0_net` and `u_plane_array.u_ram_p8_h1.macro_data[34]` at
+(25.632, 7.808) um on the wire ECO's database. The router moved that net
+while it routed the listed ones, and the wire ECO's own list read wire
+segments only, not the router's patches. The second pass lists patches and
+via pads too (it finds exactly this site on that database), routes the net
+again and fails unless nothing is left; PATCH_STATUS
 
-- DRC, V1.S.2: one marker at (24.51, 157.51) um, where the M2 end of
-  `clock_tap_24_net` meets a cell pin's access.
-- Routing, M6 spacing: four violations between the trunk nets
-  `clock_branch_0_net` and `clock_branch_5_net` and four signal nets.
-
-Both are to be mended by a routed ECO step that reroutes the nets at those
-points; that step has not been built yet. The routers' own checks read 0 markers after each
-of the three detailed routes.
-
-Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.8 ps
+Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.7 ps
 at SS; three threshold changes of clock cells by the routed clock ECO, on a
-tree whose gate-level cells are now sized too), and setup at SS with a
-margin on both timers (the swaps aim at 5 ps).
+tree whose gate-level cells are now sized too), setup at SS with a margin
+on both timers (the swaps aim at 5 ps), the DRC marker and the four M6
+spacing violations of the rebuild.
+
+ECO 1, a cell that flips more than once goes to the decoder with rel = 1
+(release 1.3), is built as patches in `eco/eco1/` that `make` applies to a
+copy of the repository, with its own sign-off configuration
+(`signoff/amla_rre_eco1.toml`) and a layout stage on the routed release
+database (`eco/eco1/layout.tcl`). The patched bench passes on the patched
+RTL (`make eco1-function`), and the frozen bench fails on the patched RTL
+and on a trial ECO netlist at multi-flip cells only (`make
+eco1-bench-demo`, `make eco1-netlist-demo`). The layout stage has run on
+a trial copy up to placement and repair (128 OR gates, 108 inverters, 24
+buffers, setup +4.0 ps on estimated parasitics), not yet through its route
+on the release database; ECO 1 has no sign-off run yet.
 
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
@@ -114,7 +127,11 @@ in 1,459 s (24.3 minutes), over the aim of 20. The flow's chain sets that
 time: synthesis 4.8 minutes, floorplan 4.2, global placement 9.3, the
 early sign-off run 2.4 and the global-placement check 2.9; the function
 checks (bench, coverage and mutants, 7.9 minutes) run beside it (record
-`runs/release_1_2.rst`, section `make ci`). The
+`runs/release_1_2.rst`, section `make ci`). Since commit 5cd6951 that
+branch also runs ECO 1's model tests and bench after the release's; in a
+clean clone with an empty HOME they took 6.0 minutes on a loaded machine,
+so the branch should still end before the flow's chain. `make ci` as a
+whole has not been timed again. The
 global-placement check leaves out, in `shift`, 5,888 endpoints behind clock
 gates held open by `scan_en` and 2,183 scan data inputs, which OpenSTA does
 not time there. Sign-off's own `constrained` check covers both modes on the
@@ -134,6 +151,7 @@ routed block.
 | `scripts/` | the project's own checks: scan shift, reset, hold buffers, SLVT, utilization, clock tree, and the global-placement check |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | the table of flow runs and a record of each run that decided something |
+| `eco/` | ECO 1: the RTL, model, test and specification changes as patches, the ECO's design file, its layout script on the routed release database and its make targets |
 
 ## Tools
 
@@ -147,12 +165,15 @@ SIGNOFF PASS.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
+| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage, and ECO 1's model tests and bench, beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
 | `make function` | signoff lock, design, bench, mutants and coverage on the RTL |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make flow-keys` | the content key of each flow stage |
 | `make final-picture` | the routed block with its RAMs, cells and clock trunk, as in the picture above |
-| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
+| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, then the same for ECO 1 (`make eco1-signoff`), and fails if any fails |
+| `make wire-eco`, `make patch-eco` | the two passes of the routed wire ECO, through the stages before them |
+| `make eco1-function` | ECO 1's patched model, cases and bench: signoff lock, design and bench on the patched copy |
+| `make eco1-bench-demo`, `make eco1-netlist-demo` | the frozen bench on the patched RTL, or on ECO 1's netlist, must fail at multi-flip cells only |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
 | `make global-place-check` | constraints of both modes (unmatched objects, unconstrained endpoints), macro legality and supply connections on the global-placement database |
