@@ -413,6 +413,23 @@ it yet, and "Open" that the fault still stands.
      - The constraints are read again after leaf sizing.
      - Sign-off's clocks group (port_skew).
      - Fixed in the scripts (commit 8582f41)
+   * - R31
+     - The trunk's non-default rule doubles the minimum spacing (64 nm on M6
+       and M7) while its wires there are three times the minimum width, and
+       the kit's spacing table asks 72 nm beside such a wire. The detailed
+       router holds neighbours to the rule, and it does not count the V1
+       cuts drawn inside a clock gate's CLK pin.
+     - Medium
+     - A routed wire ECO after the threshold swaps, in two passes, lists
+       every such site on the whole block (wire segments, via pads and the
+       router's patches) and routes those nets again with blockages over
+       the offending tracks and cuts. The detailed route stage still builds
+       the trunk with the doubled spacing.
+     - Sign-off's routing and drc checks; the stage's own lists, which must
+       be empty after each pass.
+     - The first pass removed the rebuild's five items; one new M6 item is
+       open on its database and the second pass routes it again (record
+       Release 1.2); sign-off has not run on the second pass's database
 
 The review also checked the following and found them to hold: the port widths
 (144, 400, 42, 33 and 24 bits), the 16-bit counters with all 32,768 cells

@@ -59,12 +59,12 @@ wire ECO pass's database (5f97981):
      - +7.3 ps
      - +7.4 ps
 
-The hand-off's contents are those of release 1.1; every view is written again from the
-release 1.2 database. Its checks in the rebuild: the LEF check and the SDC
-check pass, and the model check passes at both corners (every one of 1,698
-timed port figures within 5 ps or 2%; the largest difference is
-clock-to-output on ``program_out[0]``, the model 5.8 ps early at SS and
-5.6 ps at FF).
+The hand-off's contents are those of release 1.1; every view is written
+again from the release 1.2 database. Its checks on the first wire ECO
+pass's database: the LEF check and the SDC check pass, and the model check
+passes at both corners (every one of 1,698 timed port figures within 5 ps
+or 2%; the largest difference is clock-to-output on ``program_out``, the
+model 5.8 ps early at SS and 5.6 ps at FF).
 
 Release 1.1
 ===========

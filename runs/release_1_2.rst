@@ -530,6 +530,33 @@ sign-off's clock skew 62.6 ps and its port skew 38.3 ps (both as before),
 IR drop 2.17%, wire length 637,378 um (+2 um). The seven nets routed again,
 three of them clock tap nets, moved the SS setup figure by 0.7 ps.
 
+``make own-checks`` on the same database (437 s)::
+
+   scan-sim: PASS 16 chains shift 256 bits each, netlist build/checks/scan/netlist.v from build/flow/results/asap7/amla_rre/bins4/6_final.odb
+   reset-sim: PASS
+   hold-buffers: PASS 3.29% of standard-cell area, limit under 10%
+   slvt-share: PASS 7.50% of cells in SLVT, limit 35%
+   utilization: PASS 52.55% of a 253.5 x 169.0 um core, target 52%
+   clock-report: PASS insertion and skew within 350 and 80 ps at SS and FF in func.sdc shift.sdc
+   own-checks: PASS
+
+The clock report reads 336.9 ps insertion and 71.7 ps skew at SS, 207.4
+ps and 63.2 ps at FF (both modes, flops and RAM points); ``reg_clk`` is
+unchanged. ``make handoff``, with the database's files named on the
+command line (1,172 s)::
+
+   lef-check: PASS 1228 pins (1266 shapes) as in the database, closed on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP
+   model-check: PASS ss model: 1698 port figures within 5 ps or 2%
+   model-check: PASS ff model: 1698 port figures within 5 ps or 2%
+   sdc-check: PASS amla_rre_func_ss.sdc: read cleanly, worst setup 5.16 ps (project SDC 5.16), hold 17.14 ps (project SDC 17.14)
+   sdc-check: PASS amla_rre_func_ff.sdc: read cleanly, worst setup 155.22 ps (project SDC 155.22), hold 4.54 ps (project SDC 4.54)
+   sdc-check: PASS amla_rre_shift_ss.sdc: read cleanly, worst setup 388.44 ps (project SDC 388.44), hold 20.92 ps (project SDC 20.92)
+   sdc-check: PASS amla_rre_shift_ff.sdc: read cleanly, worst setup 621.86 ps (project SDC 621.86), hold 8.54 ps (project SDC 8.54)
+   handoff: PASS views in build/handoff
+
+The floorplan rules were not run again: the placed database is that of the
+rebuild, which met them.
+
 Second pass of the wire ECO
 ---------------------------
 

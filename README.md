@@ -87,7 +87,7 @@ see them.
 | mutants, all modules / control logic | 85% / 70% | 100% / 90% | 5f97981, sign-off run |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | HANDOFF_MODEL | HANDOFF_RUN |
+| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.8 / 5.6 ps early (`program_out`); LEF and SDC checks pass | same database, `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
