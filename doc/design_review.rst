@@ -428,8 +428,9 @@ it yet, and "Open" that the fault still stands.
      - Sign-off's routing and drc checks; the stage's own lists, which must
        be empty after each pass.
      - The first pass removed the rebuild's five items; one new M6 item is
-       open on its database and the second pass routes it again (record
-       Release 1.2); sign-off has not run on the second pass's database
+       open on its database, and the second pass routed it again with no
+       site left by its own lists (record Release 1.2); sign-off has not
+       run on the second pass's database
 
 The review also checked the following and found them to hold: the port widths
 (144, 400, 42, 33 and 24 bits), the 16-bit counters with all 32,768 cells

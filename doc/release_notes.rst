@@ -24,8 +24,8 @@ trunk. The first pass of the wire ECO (commit 5f97981) removed them; its
 database passed every check of the whole sign-off run and the release run
 but one new M6 spacing violation (a 2 nm router patch 71 nm from a trunk
 wire, 72 nm asked), which stands in ``signoff/pending``. The second pass
-(commit 4368c68) routes that net again; the sign-off command has not run on
-its database. Release 1.1 stays the signed-off release.
+(commit 4368c68) routed that net again and left no site by its own lists;
+the sign-off command has not run on its database. Release 1.1 stays the signed-off release.
 
 What release 1.2 closes, on the sign-off run and own checks of the first
 wire ECO pass's database (5f97981):

@@ -10,8 +10,8 @@ four M6 spacing violations (section Sign-off run and release run). A routed
 wire ECO (commit 5f97981, section Routed wire ECO) removed all five, and the
 sign-off runs of its database passed every check but one new M6 spacing
 violation, which a second pass of the wire ECO routes again (section Second
-pass of the wire ECO). Sign-off has not yet run on the second pass's
-database.
+pass of the wire ECO). The second pass left no site by its own lists;
+sign-off has not yet run on its database.
 
 Where the skew came from (release 1.1 database)
 -----------------------------------------------
@@ -326,6 +326,9 @@ the rest ran alone, except the release run beside the sign-off run:
    * - sign-off run and release run side by side; own checks
      - 2,521 s and 2,464 s; 437 s
      - -
+   * - routed wire ECO, second pass (4368c68)
+     - 3,183 s
+     - 0e22da12c231573d
 
 The flow through detailed route took 8,645 s (2.4 h); the three routed ECO
 steps and the swaps 7,900 s (2.2 h).
@@ -569,7 +572,20 @@ database it lists exactly the one site that sign-off found::
    spacing u_plane_array.u_ram_p8_h1.macro_data\[34\] M6 25.667 7.808 25.669 7.840 clock_branch_0_net 71.0
 
 It then blocks the site, routes that net again in one route, and fails
-unless both lists are empty on the result.
+unless both lists are empty on the result. Its run (3,183 s, stage key
+0e22da12c231573d; report ``5_7_patch.txt``)::
+
+   patch_sites: 1723 trunk wires on M2, M3, M4, M5, M6, M7, 1684763 wire and pad pieces, 107446 patches of other nets; 1 spacing sites
+   route_patch: 1 nets to route again: {u_plane_array.u_ram_p8_h1.macro_data\[34\]}
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   patch_sites: 1723 trunk wires on M2, M3, M4, M5, M6, M7, 1684757 wire and pad pieces, 107445 patches of other nets; 0 spacing sites
+   wire_sites: 1723 trunk wires on M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, 31209 V1 cuts in cell pins; 0 spacing sites, 0 via sites
+
+Timing on the flow's timer did not move (setup +5.2 ps at SS, hold +6.7
+ps at FF, extracted). The final stage was started on its database at the
+end of the session; the sign-off command, the own checks and the hand-off
+have not run on it.
 
 Own checks and hand-off
 -----------------------

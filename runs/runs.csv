@@ -41,3 +41,4 @@ signoff-1.2-first,f50ba85,sign-off,4,,,,,,,42842,,release_1_2.rst
 release-1.2,1d9bb27,sign-off,4,63841,4.81,0.0,6.6,,4,42842,54.1,release_1_2.rst
 wire-eco-1.2,5f97981,routed wire ECO,4,,5.2,0.0,6.7,,0,42842,,release_1_2.rst
 signoff-1.2-wire,5f97981,sign-off,4,63841,4.12,0.0,7.4,,1,42842,54.1,release_1_2.rst
+patch-eco-1.2,4368c68,routed wire ECO second pass,4,,5.2,0.0,6.7,,0,42842,,release_1_2.rst

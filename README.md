@@ -40,12 +40,14 @@ report's skew (71.7 ps at SS, 63.2 ps at FF, both modes) and puts setup at
 SS above zero on both timers. The rebuild of commit 1d9bb27 failed sign-off
 on one DRC marker and four M6 spacing violations that the detailed router
 did not report. A routed wire ECO (commit 5f97981) removed all five, and
-the whole sign-off run and the release run of its database passed every
-check but one new M6 spacing violation, a 2 nm router patch 71 nm from a
-trunk wire (72 nm asked), which stands in `signoff/pending`. A second pass
-of the wire ECO (commit 4368c68) routes that net again; the sign-off
-command has not yet run on its database. The table below is from the
-sign-off run and the own checks of the wire ECO's database (commit
+the whole sign-off run and the release run of its database ended with
+SIGNOFF FAIL on two items only: the DRC check's pending row for the marker,
+which had nothing left under it and is removed, and one new M6 spacing
+violation, a 2 nm router patch 71 nm from a trunk wire (72 nm asked), which
+stands in `signoff/pending`. A second pass
+of the wire ECO (commit 4368c68) routed that net again and left no site by
+its own lists; the sign-off command has not yet run on its database. The
+table below is from the sign-off run and the own checks of the wire ECO's database (commit
 5f97981).
 
 The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
@@ -74,7 +76,7 @@ see them.
 | clock-pin slew, TT | 60 ps | 50.9 ps | same |
 | data slew, SS | 320 ps | pass, no pin over | same |
 | DRC | no class beyond a stock block's | pass, 0 markers judged | same |
-| routing | clean | **1 M6 spacing violation** (open, second pass built) | same |
+| routing | clean | **1 M6 spacing violation** (open; the second pass's own lists read 0, sign-off not yet run) | same |
 | LVS, parasitics | clean | pass | same |
 | IR drop, VDD at SS | 3% | 2.17% (13.6 mV) | same |
 | power, sign-off workload | - | 117.3 mW (estimates for the RAMs) | same |
@@ -98,7 +100,11 @@ Open (in `signoff/pending`): routing, one M6 spacing violation between
 while it routed the listed ones, and the wire ECO's own list read wire
 segments only, not the router's patches. The second pass lists patches and
 via pads too (it finds exactly this site on that database), routes the net
-again and fails unless nothing is left; PATCH_STATUS
+again and fails unless nothing is left. Its run on the wire ECO's
+database left no site by either list and no router violation, with timing
+unchanged on the flow's timer (record `runs/release_1_2.rst`, section
+Second pass of the wire ECO). The sign-off command, the own checks and the
+hand-off have not run on its database yet, so the item stays open.
 
 Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.7 ps
 at SS; three threshold changes of clock cells by the routed clock ECO, on a
