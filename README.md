@@ -135,9 +135,10 @@ early sign-off run 2.4 and the global-placement check 2.9; the function
 checks (bench, coverage and mutants, 7.9 minutes) run beside it (record
 `runs/release_1_2.rst`, section `make ci`). Since commit 5cd6951 that
 branch also runs ECO 1's model tests and bench after the release's; in a
-clean clone with an empty HOME they took 6.0 minutes on a loaded machine,
-so the branch should still end before the flow's chain. `make ci` as a
-whole has not been timed again. The
+clean clone with an empty HOME they took 6.0 minutes on a loaded machine.
+A clean clone of commit 4d46780 with an empty build folder and an empty
+HOME passed `.ci/run` in 1,717 s, with a 14-thread detailed route running
+beside it; it has not been timed on an idle machine since. The
 global-placement check leaves out, in `shift`, 5,888 endpoints behind clock
 gates held open by `scan_en` and 2,183 scan data inputs, which OpenSTA does
 not time there. Sign-off's own `constrained` check covers both modes on the
