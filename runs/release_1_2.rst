@@ -583,7 +583,13 @@ unless both lists are empty on the result. Its run (3,183 s, stage key
    wire_sites: 1723 trunk wires on M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, 31209 V1 cuts in cell pins; 0 spacing sites, 0 via sites
 
 Timing on the flow's timer did not move (setup +5.2 ps at SS, hold +6.7
-ps at FF, extracted). The final stage was started on its database at the
+ps at FF, extracted).
+
+The two passes repeat each other's site handling and the detailed-route
+retry loop of the mending round, and ECO 1's layout script repeats that
+loop too. A shared file would change the keys of the routed ECO stages
+(their shared procedures are in ``flow/eco_procs.tcl``), so the merge waits
+for the next whole rebuild. The final stage was started on its database at the
 end of the session; the sign-off command, the own checks and the hand-off
 have not run on it.
 
