@@ -589,9 +589,9 @@ The two passes repeat each other's site handling and the detailed-route
 retry loop of the mending round, and ECO 1's layout script repeats that
 loop too. A shared file would change the keys of the routed ECO stages
 (their shared procedures are in ``flow/eco_procs.tcl``), so the merge waits
-for the next whole rebuild. The final stage was started on its database at the
-end of the session; the sign-off command, the own checks and the hand-off
-have not run on it.
+for the next whole rebuild. The final stage and the net names then ran on its
+database (600 s, keys 9cbee28dc4ab4fed and faa96ce4d3b7efe6); the
+sign-off command, the own checks and the hand-off have not run on it.
 
 Own checks and hand-off
 -----------------------
