@@ -266,6 +266,7 @@ module amla_rre #(
   // Sequencer and offset port
   logic        clearing;
   logic        job_busy;
+  logic        job_in_flight;
   logic        engine_read;
   logic [15:0] jobs_finished;
   logic [15:0] jobs_errored;
@@ -297,7 +298,6 @@ module amla_rre #(
     .offset_ready    (offset_ready),
     .center          (center),
     .pass_done       (pass_done),
-    .drained         (drained),
     .offset_valid    (offset_valid),
     .offset_die      (offset_die),
     .offset_center   (offset_center),
@@ -342,6 +342,10 @@ module amla_rre #(
   logic        acknowledge;
   logic [31:0] read_data;
 
+  // STATUS bit 1: a job is in flight from its first beat until its last
+  // decoder beat is taken, which may be after the next job has started.
+  assign job_in_flight = job_busy | ~drained;
+
   rre_registers #(
     .NUM_BINS (NUM_BINS)
   ) u_registers (
@@ -354,7 +358,7 @@ module amla_rre #(
     .acknowledge     (acknowledge),
     .read_data       (read_data),
     .clearing        (clearing),
-    .job_busy        (job_busy),
+    .job_in_flight   (job_in_flight),
     .jobs_finished   (jobs_finished),
     .jobs_errored    (jobs_errored),
     .bin_table       (bin_table),

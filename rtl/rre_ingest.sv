@@ -119,8 +119,10 @@ module rre_ingest (
   end
 
   // Ready falls as the beat that ends a job is taken, whether it carries
-  // ingest_last or is the 2,560th beat, so the next job's first beat waits at
-  // the port. Both cases are decoded from the port in the cycle of the transfer.
+  // ingest_last or is a 2,560th beat of the last plane, so the next job's first
+  // beat waits at the port. Both cases are decoded from the port in the cycle of
+  // the transfer. A 2,560th beat of another plane is a plane-order error, which
+  // keeps the job open, so ready stays high.
   logic open_next;
   logic discard_next;
   logic index_is_2558;
@@ -129,7 +131,8 @@ module rre_ingest (
   assign open_next = port_valid ? ~finish : open;
   assign discard_next = port_valid ? (~finish & (discard | plane_error)) : discard;
   assign index_is_2558 = (index == LAST_INDEX - 12'd1);
-  assign job_full = (at_last_index & ~port_valid) | (index_is_2558 & port_valid);
+  assign job_full = ((at_last_index & ~port_valid) | (index_is_2558 & port_valid))
+                  & (ingest_plane == LAST_INDEX[11:8]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

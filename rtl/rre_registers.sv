@@ -19,7 +19,7 @@ module rre_registers #(
 
   // Status
   input  logic        clearing,
-  input  logic        job_busy,
+  input  logic        job_in_flight,
   input  logic [15:0] jobs_finished,
   input  logic [15:0] jobs_errored,
 
@@ -146,7 +146,7 @@ module rre_registers #(
       8'h02: local_read = {16'd0, min_flips};
       8'h03: local_read = {24'd0, sense_step};
       8'h04: local_read = {30'd0, blend_shift};
-      8'h05: local_read = {30'd0, job_busy, 1'b0};
+      8'h05: local_read = {30'd0, job_in_flight, 1'b0};
       8'h06: local_read = {jobs_errored, jobs_finished};
       default: local_read = 32'd0;
     endcase

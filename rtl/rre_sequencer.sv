@@ -1,8 +1,10 @@
 // Job sequencer. A job runs from its first beat, through the histogram and the
 // valley search, to the output pass, and the next job may start only once the
-// pass has issued its last read, the formatter has drained and the offset update
-// and reference write-back are out. It also takes the job settings snapshot,
-// drives the offset port and counts finished and errored jobs.
+// pass has issued its last read, that read's beat has left the classifier and
+// the valley compare, and the offset update and reference write-back are out.
+// Beats still waiting for the decoder stay in the formatter's buffer. It also
+// takes the job settings snapshot, drives the offset port and counts finished
+// and errored jobs.
 module rre_sequencer (
   input  logic        clk,
   input  logic        rst,
@@ -33,7 +35,6 @@ module rre_sequencer (
   input  logic        offset_ready,
   input  logic [15:0] center,
   input  logic        pass_done,
-  input  logic        drained,
 
   // Offset port
   output logic        offset_valid,
@@ -52,9 +53,11 @@ module rre_sequencer (
   logic job_release;
   logic busy_next;
 
-  // The formatter's drained flag is looked at two cycles after the last read,
-  // so that a registered outstanding count has seen that read.
-  assign job_release = pass_settled & offset_sent & drained;
+  // pass_settled is high from the third cycle after the last read. The next
+  // job's first beat is taken two cycles after the release at the earliest and
+  // its snapshot a cycle later, when the last read's beat has left the
+  // classifier (two cycles after the read) and the valley compare (three).
+  assign job_release = pass_settled & offset_sent;
   assign busy_next = job_start | (job_busy & ~job_release);
 
   always_ff @(posedge clk) begin
