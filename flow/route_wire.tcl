@@ -9,11 +9,11 @@
 #   table asks 72 nm beside any wire wider than 33 nm. Here the rule's
 #   spacing on each layer where it sets a width is raised to the table's
 #   value for that width, and each neighbour that stands closer is routed
-#   again. The detailed route stage keeps the doubled spacing (changing it
-#   there means routing the whole block again). The raised rule alone did
-#   not move the neighbours (three of four came back at 64 nm in the first
-#   form of this step), so each is also kept out of the tracks beside the
-#   trunk wire while it is routed.
+#   again. The detailed route stage now raises the spacing itself, so this
+#   finds such a site only where the router still left one. The raised rule
+#   alone did not move the neighbours in a route of a few nets (three of
+#   four came back at 64 nm in the first form of this step), so each is
+#   also kept out of the tracks beside the trunk wire while it is routed.
 # - via: a router V1 cut placed on a clock gate's CLK pin, at a corner
 #   18 to 26 nm from a V1 cut drawn inside the pin, where the kit's V1
 #   corner rules ask 23 to 30 nm. The router does not count the cell's own
