@@ -236,7 +236,8 @@ Ingest port
 
 A beat is taken at a rising edge of ``core_clk`` at which ``ingest_valid``
 and ``ingest_ready`` are both high. Once the sender raises ``ingest_valid``
-it must hold the beat unchanged until it is taken. It may leave any number
+it must hold the beat unchanged until it is taken, unless a core reset comes
+first. It may leave any number
 of idle cycles between beats. ``ingest_ready`` does not depend on
 ``ingest_valid`` in the same cycle.
 
@@ -249,11 +250,9 @@ Ingest framing and errors.
 During a job the engine keeps ``ingest_ready`` high, so a sender without gaps
 delivers a codeword in 2,560 cycles. After a job's 2,560th beat
 ``ingest_ready`` stays low until the engine can start the next job, which is
-a few cycles after the output pass has issued its last read. A job that ends
-in any other way (on an ``ingest_last`` before its 2,560th beat, or at the
-end of beats dropped after a plane-order error) may be followed by up to two
-more beats before ``ingest_ready`` falls. These beats belong to the next
-job, which starts when the engine is ready. ``ingest_ready`` is also low
+a few cycles after the output pass has issued its last read. Whatever ends
+a job, no further beat is taken until the engine can start the next job.
+``ingest_ready`` is also low
 during a core reset and during the 64-cycle reference clear that follows it.
 
 
@@ -264,7 +263,7 @@ A beat is taken at a rising edge of ``core_clk`` at which ``decoder_valid``
 and ``decoder_ready`` are both high. The block holds the beat and
 ``decoder_valid`` until it is taken. The decoder may lower ``decoder_ready``
 at any time and for any length. With ``decoder_ready`` held high the block
-sends one beat a cycle.
+sends one beat a cycle within a job, also right after a stall.
 
 Every job sends exactly 256 beats, with ``decoder_beat`` from 0 to 255 in
 order and the same ``decoder_die`` and ``decoder_error`` on all of them. The
@@ -341,7 +340,8 @@ the request. The core completes its side of the handshake when it sees the
 request fall. A write caught this way has been performed once or not at all,
 and a read's data is lost, so firmware repeats the access after the reset. A
 request raised in the first ``reg_clk`` cycle after the reset ends is served
-normally.
+normally. A request that the host keeps high through the reset is served
+after it as a new access.
 
 A core reset does not disturb the handshake. An access that the core has
 already served completes normally, and an access not yet served waits until
@@ -448,7 +448,8 @@ ingest and the output pass apart, so their accesses never meet. The reference
 RAM has a read port and a write port, both on ``core_clk``, shared by the
 engine and the register port. The engine has priority on each port, and a
 register access that meets an engine access on the same port in one cycle is
-served on the next free cycle. The table gives the outcome wherever requests
+served on the next free cycle. The engine writes the word back in the cycle
+in which ``offset_valid`` is high. The table gives the outcome wherever requests
 meet.
 
 .. list-table::
@@ -578,7 +579,8 @@ asserted.
      - 4 ``core_clk`` cycles
      - Three ``core_clk`` edges through the synchronizer, then the 64-cycle
        reference clear, before ``ingest_ready`` rises and register accesses
-       are served
+       are served. ``ingest_ready`` rises 66 ``core_clk`` cycles after the
+       domain leaves reset, two cycles after the clear ends.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - Three ``reg_clk`` edges through the synchronizer, then requests are

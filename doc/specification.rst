@@ -59,8 +59,7 @@ Units
      - Function
    * - Ingest
      - ``rre_ingest``
-     - West port registers, two-entry skid buffer, framing, plane-order,
-       die and parity checks
+     - West port registers, framing, plane-order, die and parity checks
    * - Plane writer
      - ``rre_plane_writer``
      - Beat and plane counters, write enables and write data for each RAM
@@ -152,12 +151,12 @@ jobs with the decoder ready.
 Offset latency
 ==============
 
-From the edge that takes a job's last sense beat at the ingest port to the
-first edge at which ``offset_valid`` is high, at most 16 cycles may pass. The
-limit matters because the sequencer issues the next retry on that die as soon
-as the update arrives. The path runs from the port through the RAMs,
-the histogram and the whole valley search. It is cut into the stages below,
-one cycle each.
+From the edge that takes the beat that ends the job (its last sense beat in a
+well-formed job) at the ingest port to the first edge at which
+``offset_valid`` is high, at most 16 cycles may pass. The limit matters
+because the sequencer issues the next retry on that die as soon as the update
+arrives. The path runs from the port through the RAMs, the histogram and the
+whole valley search. It is cut into the stages below, one cycle each.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +440,8 @@ At 1/16 step that takes 81 codes, and eight bins could not store it in 6 bits
 each, so the tracked valleys are kept at 1/8 step relative to the tracked
 center. The range of -4 to +3.875 steps leaves room for a bin that drifts
 away from the others over several jobs. The same saturation applies at every
-width, so the wider fields at fewer bins only carry sign bits.
+width, so the wider fields at fewer bins only carry sign bits. A field
+written outside -32 to +31 is used saturated to that range.
 
 
 Merge formatter
@@ -508,7 +508,8 @@ captured only in the cycle after a read.
 The reference RAM reads synchronously, like the plane RAMs. When a word is
 read and written in the same cycle, the read returns the old word. The
 engine reads the die's word when a job's first beat is taken and writes it
-back after the valley search. A register-port access to the same word is
+back after the valley search. The engine writes the word back in the cycle
+in which ``offset_valid`` is high. A register-port access to the same word is
 ordered by the rules in the Amla-RRE interface, section Shared resources.
 
 The memory team puts the internal clock delay at 45 ps in the plane RAMs and
@@ -584,12 +585,13 @@ is in reset. Both clocks must run during either reset.
 Core reset
 ----------
 
-A core reset drops the job in flight. It clears the ingest counters, skid
-buffer and error flags, the plane writer, the histogram counters, the valley
+A core reset drops the job in flight. It clears the ingest counters and
+error flags, the plane writer, the histogram counters, the valley
 pipeline, the formatter pipeline and skid buffer, the sequencer, the settings
 registers (to their reset values) and the job counters. ``decoder_valid`` and
 ``offset_valid`` go low, and a job in flight sends no further beats and no
-offset update. The plane RAM contents are left as they are, since a
+offset update. The plane RAM contents are left as they are, and every beat
+taken before the reset reaches the logic is written, since a
 well-formed job writes every address before it reads it.
 
 When ``rst_sync`` falls, the reference store writes word 0 to dies 0 to 63,
