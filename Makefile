@@ -11,16 +11,14 @@ BUILD := build
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include eco/layout.mk
-include eco/eco.mk
 
 .PHONY: help ci ci-function ci-layout model-test cases cases-check function early floorplan-check floorplan-check-early signoff
 
 help:
-	@echo "make ci          what CI runs: model tests, cases, bench (release and ECO 1), flow through global placement, early sign-off, floorplan rules, global-placement checks"
+	@echo "make ci          what CI runs: model tests, cases, bench, mutants and coverage, flow through global placement, early sign-off, floorplan rules, global-placement checks"
 	@echo "make function    signoff lock, design, bench, mutants and coverage on the RTL"
 	@echo "make place       synthesis, floorplan and placement (build/flow)"
-	@echo "make signoff     the whole sign-off run, then the own checks and the hand-off views, for the release and for ECO 1"
+	@echo "make signoff     the whole sign-off run, then the own checks and the hand-off views"
 	@echo "make handoff     GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin and clock tables in build/handoff"
 	@echo "make handoff-check-demo  each hand-off check failing on a bad input"
 	@echo "make own-checks  scan shift, reset, hold buffers, SLVT, utilization and clock tree checks"
@@ -59,15 +57,13 @@ floorplan-check-early: $(CI_LEGAL_STAMP)
 	$(PYTHON_EXE) flow/check_floorplan.py --odb $(CI_LEGAL_ODB) --config flow/config.mk --pins flow/pin_order.cfg \
 	  --core-size $(FROZEN_CORE)
 
-# The function checks, the release's and then ECO 1's, run beside the flow
-# through global placement, each with its thread count pinned (4 and 8).
+# The function checks run beside the flow through global placement, each
+# with its thread count pinned (4 and 8).
 ci: model-test cases-check views
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory eco1-model-test
-	$(MAKE) --no-print-directory eco1-function
 
 ci-layout:
 	$(MAKE) --no-print-directory early
@@ -75,12 +71,11 @@ ci-layout:
 	$(MAKE) --no-print-directory global-place-check
 
 # The whole flow first; the own checks and the views follow even when the
-# command fails, then the same for ECO 1, and any failing fails
+# command fails, and any failing fails
 signoff: $(NAMED_STAMP)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/amla_rre || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
