@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=tail_stall +case=backpressure",
       "+test=malformed",
       "+test=valley",
       "+test=registers +seed=1",

@@ -4,7 +4,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 from amla_rre import (
@@ -199,6 +199,14 @@ def tail_only(beats, index):
     return beats[index:]
 
 
+def plane_error_past_end(beats, plane, extra):
+    beats[-1].plane = plane
+    beats[-1].last = 0
+    tail = [replace(beat, last=0) for beat in beats[:extra]]
+    tail[-1].last = 1
+    return beats + tail
+
+
 # Cases
 
 @dataclass
@@ -282,6 +290,9 @@ def malformed_case(num_bins):
                 note="data bit 40 of beat 1300 flipped, parity of word 1 wrong"),
         JobSpec(die=29, settings=settings, fault=lambda beats: bad_parity(beats, 2559, word=3),
                 note="parity error in word 3 of the last beat"),
+        JobSpec(die=30, settings=settings, fault=lambda beats: plane_error_past_end(beats, 3, 4),
+                note="beat 2559 in plane 3 without ingest_last, four beats more, the last with it"),
+        JobSpec(die=30, settings=settings, note="good"),
     ]
     return Case("malformed", seed=303, jobs=jobs)
 

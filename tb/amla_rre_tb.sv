@@ -517,8 +517,30 @@ module amla_rre_tb;
   int probed_job = -1;
   logic status_probe = 1'b0;
 
+  // Tail stall: decoder_ready stays high except on the first job's beat 255,
+  // which is held for TailStall cycles
+  localparam int TailStall = 1000;
+  logic tail_mode = 1'b0;
+  logic tail_held = 1'b0;
+  int tail_left = 0;
+  longint tail_cycle = 0;
+
   always @(negedge core_clk) begin
-    if (status_probe) decoder_ready = 1'b0;
+    if (tail_mode) begin
+      if (tail_left > 0) begin
+        tail_left--;
+        tail_held = tail_left > 0;
+        decoder_ready = !tail_held;
+      end
+      else if (tail_cycle == 0 && decoder_valid && decoder_beat == 8'd255) begin
+        tail_cycle = core_cycle;
+        tail_held = 1'b1;
+        tail_left = TailStall;
+        decoder_ready = 1'b0;
+      end
+      else decoder_ready = 1'b1;
+    end
+    else if (status_probe) decoder_ready = 1'b0;
     else if (!backpressure_mode || expect_line / OutBeats == 1) decoder_ready = 1'b1;
     else if (expect_line % OutBeats == OutBeats - 3 && probed_job != expect_line / OutBeats) begin
       probed_job = expect_line / OutBeats;
@@ -729,10 +751,9 @@ module amla_rre_tb;
   // Offers one beat and holds it until it is taken. ingest_ready does not
   // depend on ingest_valid, so its value now tells whether the next rising
   // edge takes the beat.
-  task automatic send_beat(input int index, input int owner, output logic taken);
+  task automatic send_beat(input int index, input int owner, output logic taken, output int waited);
     logic [159:0] beat;
     logic will_take;
-    int waited;
     beat = beat_mem[index];
     ingest_data = beat[127:0];
     ingest_parity = beat[131:128];
@@ -764,6 +785,8 @@ module amla_rre_tb;
 
   task automatic play_ingest(input int owner, input int first, input int last);
     logic taken;
+    int waited;
+    logic ready_dropped;
     if (!ingest_immediate) @(negedge core_clk);
     ingest_immediate = 1'b0;
     for (int job = first; job < last && !play_gone(owner); job++) begin
@@ -793,9 +816,19 @@ module amla_rre_tb;
           align_waiting = 1'b0;
           repeat (align_delay + 1) @(negedge core_clk);
         end
-        send_beat(index, owner, taken);
+        send_beat(index, owner, taken, waited);
         if (!taken) break;
+
+        // Once a job's first beat is in, ingest_ready stays high up to the
+        // beat that ends it, even past the 2,560th after a plane-order error
+        if (beat > 0 && waited > 0 && !ready_dropped) begin
+          ready_dropped = 1'b1;
+          fail($sformatf("ingest_ready low inside job %0d (die %0d) with its beat %0d offered",
+                         job, job_die(job), beat));
+        end
+
         if (beat == 0) begin
+          ready_dropped = 1'b0;
           first_beat_cycle[job] = core_cycle;
           first_taken[job] = 1'b1;
           expect_line_end = (job + 1) * OutBeats;
@@ -838,6 +871,12 @@ module amla_rre_tb;
       wait (first_taken[job] || play_gone(owner));
       if (play_gone(owner)) break;
       if (job + 1 < last) begin
+        // In the tail stall the next job's settings go in after this job's
+        // last read, which has been issued once beat 255 waits at the port
+        if (tail_mode) begin
+          wait (tail_held || play_gone(owner));
+          expect_register(AddrStatus, 32'd2, "beat 255 waiting, next job not started");
+        end
         write_settings(job + 1, owner);
         if (play_gone(owner)) break;
         settings_done[job + 1] = 1'b1;
@@ -1047,6 +1086,46 @@ module amla_rre_tb;
     play(0, case_jobs);
     backpressure_mode = 1'b0;
     check_job_count("after the backpressure run");
+  endtask
+
+  // The next job must start a few cycles after the last read, while the
+  // decoder still holds the job's last beat. The first two jobs of the case
+  // change both the bin table and the die.
+  localparam int ReadyAfterTail = 4;
+
+  task automatic run_tail_stall();
+    longint ready_cycle;
+    if (case_jobs < 2 || job_mem[1][63:40] == job_mem[0][63:40] || job_die(1) == job_die(0))
+      fail("the tail stall case has no table and die change between its first two jobs");
+    power_on_reset(10, 10);
+    read_id();
+    write_preload();
+    tail_mode = 1'b1;
+    start_play(0, 2);
+
+    // Read 255 has been issued by the time beat 254 is taken, so ready is
+    // timed from that edge, which also brings beat 255 to the port
+    wait (last_taken[0]);
+    while (!ingest_ready) @(negedge core_clk);
+    ready_cycle = core_cycle;
+    wait (tail_cycle != 0);
+    if (verbose) $display("tail stall: beat 254 taken at cycle %0d, ingest_ready high from cycle %0d",
+                          tail_cycle, ready_cycle);
+    if (ready_cycle > tail_cycle + ReadyAfterTail)
+      fail($sformatf("ingest_ready rose %0d cycles after beat 254 of job 0 was taken, expected %0d at most while beat 255 waits",
+                     ready_cycle - tail_cycle, ReadyAfterTail));
+
+    wait (first_taken[1]);
+    if (!tail_held) fail("the first beat of job 1 waited until the decoder took beat 255 of job 0");
+    else begin
+      expect_register(AddrStatus, 32'd2, "job 1 started, beat 255 of job 0 still waiting");
+      if (!tail_held) fail("the decoder stall ended before STATUS was read");
+    end
+
+    finish_play();
+    tail_mode = 1'b0;
+    expect_register(AddrStatus, 32'd0, "after the tail stall");
+    check_job_count("after the tail stall");
   endtask
 
   task automatic run_plain(input string what);
@@ -1446,6 +1525,7 @@ module amla_rre_tb;
       "malformed": run_malformed();
       "valley": run_plain("valley");
       "registers": run_registers();
+      "tail_stall": run_tail_stall();
       "reset_core": run_reset(1'b1, 1'b0);
       "reset_reg": run_reset(1'b0, 1'b1);
       "reset_both": run_reset(1'b1, 1'b1);
