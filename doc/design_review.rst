@@ -45,8 +45,10 @@ it yet, and "Open" that the fault still stands.
        index travel with each beat.
      - Bench runs workload and backpressure: back-to-back jobs with a table
        change and a die change between them, with and without the decoder
-       stalled at the tail.
-     - Passes (commit af7a324)
+       stalled at the tail. Bench run tail_stall: the decoder holds job N's
+       last beat for 1,000 cycles, job N+1's settings are written after job
+       N's last read, and job N+1 starts during the stall.
+     - Passes (commit 3c12c3c)
    * - R2
      - The reference word gave each of 8 bins 6 bits for a valley at 1/16
        step. A valley at +2.5 steps (code +40) wraps in a signed 6-bit field
