@@ -112,6 +112,8 @@ export OUTPUT_BUFFER_REACH_UM = 5
 export SLEW_MEND_REACH_UM = 15
 export SLEW_MEND_SPAN_UM = 30
 export SLEW_MEND_BUFFER = BUFx6f_ASAP7_75t_R
+# Setup repair of the round at SS, on the extracted parasitics, ps
+export MEND_SETUP_MARGIN_PS = 5
 
 # Routed clock ECO
 # flow/route_clock.tcl: core_clk skew target at SS and FF (the specification

@@ -9,15 +9,18 @@
 # and mends what is left:
 # - slew, capacitance and fanout repair, buffers along each net that is
 #   over the slew limit on the extracted parasitics and that repair left
-#   alone, then hold repair at both corners, and a delay cell of its own on
-#   each endpoint that repair leaves;
+#   alone, setup repair at SS, then hold repair at both corners, and a delay
+#   cell of its own on each endpoint that repair leaves;
 # - legal placement of the new and changed cells with every other cell
 #   locked;
 # - new global and detailed routes for the changed nets alone, every other
 #   wire kept.
-# Setup is left to the threshold swaps of flow/route_swap.tcl, which keep
-# every wire; a setup repair here would resize cells and route their nets
-# again. The global router listens from the start (started after repair, it
+# The round's setup repair reads the extracted parasitics, which the whole
+# route's repair did not have: in release 1.3's rebuild that repair met
+# setup on its estimates and the route came out at -150 ps, on a lane's
+# classifier flop (SDFHx1 into 26 fF) and a 86 um wire to the formatter's
+# output register, more than the threshold swaps of flow/route_swap.tcl can
+# take back. The swaps still give the last margin. The global router listens from the start (started after repair, it
 # knows none of the nets that repair makes), and nothing in the database
 # changes between the parasitics estimate and the repair (EST-0104).
 # Reads 5_4_eco.odb and 5_4_eco.spef; writes 5_4_mend.odb, its SPEF and the
@@ -83,7 +86,7 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
-# Slew, capacitance and hold
+# Slew, capacitance, setup and hold
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design_helper
 
@@ -148,6 +151,7 @@ foreach name [dict keys $slew_nets] {
 }
 puts "route_mend: $slew_buffers buffers on [dict size $slew_nets] noted nets; not buffered here: [llength $slew_left] [lrange $slew_left 0 9]"
 
+repair_timing_helper -setup -setup_margin $::env(MEND_SETUP_MARGIN_PS)
 repair_timing_helper -hold
 set mended [mend_hold $block hold_mend route_mend]
 
