@@ -151,7 +151,11 @@ foreach name [dict keys $slew_nets] {
 }
 puts "route_mend: $slew_buffers buffers on [dict size $slew_nets] noted nets; not buffered here: [llength $slew_left] [lrange $slew_left 0 9]"
 
-repair_timing_helper -setup -setup_margin $::env(MEND_SETUP_MARGIN_PS)
+# Buffer removal, gate cloning and pin swaps are left out: under the
+# incremental global router the first form of this repair stopped with
+# GRT-0703 (a net's route no longer reached its pin position).
+repair_timing_helper -setup -setup_margin $::env(MEND_SETUP_MARGIN_PS) \
+  -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp
 repair_timing_helper -hold
 set mended [mend_hold $block hold_mend route_mend]
 

@@ -158,7 +158,7 @@ routed block.
 | `scripts/` | the project's own checks: scan shift, reset, hold buffers, SLVT, utilization, clock tree, and the global-placement check |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | the table of flow runs and a record of each run that decided something |
-| `eco/` | ECO 1: the RTL, model, test and specification changes as patches, the ECO's design file, its layout script on the routed release database and its make targets |
+| `eco/` | ECO 1 on the release 1.2 database: patches, design file, layout script and make targets, outside the build (they run at commit b1021f5) |
 
 ## Tools
 
@@ -172,15 +172,13 @@ SIGNOFF PASS.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage, and ECO 1's model tests and bench, beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
+| `make ci` | the test command: model tests, case files up to date, then signoff lock, design, bench, mutants and coverage, beside the flow through global placement, `signoff run --early` on the global-placement database, the floorplan and scan rules on that placement made legal, and `make global-place-check` |
 | `make function` | signoff lock, design, bench, mutants and coverage on the RTL |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make flow-keys` | the content key of each flow stage |
 | `make final-picture` | the routed block with its RAMs, cells and clock trunk, as in the picture above |
-| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, then the same for ECO 1 (`make eco1-signoff`), and fails if any fails |
+| `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
 | `make wire-eco`, `make patch-eco` | the two passes of the routed wire ECO, through the stages before them |
-| `make eco1-function` | ECO 1's patched model, cases and bench: signoff lock, design and bench on the patched copy |
-| `make eco1-bench-demo`, `make eco1-netlist-demo` | the frozen bench on the patched RTL, or on ECO 1's netlist, must fail at multi-flip cells only |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
 | `make global-place-check` | constraints of both modes (unmatched objects, unconstrained endpoints), macro legality and supply connections on the global-placement database |
