@@ -143,6 +143,11 @@ export SWAP_SETUP_MARGIN_PS = 5
 # 23 to 30 nm, by the cuts' M2 end caps).
 export WIRE_ECO_V1_CORNER_NM = 30
 
+# Routed timing ECO
+# flow/route_timing.tcl: setup repair at SS on the extracted parasitics of
+# the wire ECO's database, ps.
+export TIMING_ECO_SETUP_MARGIN_PS = 5
+
 # ECO 1
 # eco/eco1/layout.tcl: the gate and inverter that each formatter lane gets,
 # and the margins that repair around the change aims at on the extracted
