@@ -145,8 +145,11 @@ export WIRE_ECO_V1_CORNER_NM = 30
 
 # Routed timing ECO
 # flow/route_timing.tcl: setup repair at SS on the extracted parasitics of
-# the wire ECO's database, ps.
-export TIMING_ECO_SETUP_MARGIN_PS = 5
+# the wire ECO's database, ps. The repair estimates the nets of each cell
+# that it changes from placement, which read lighter than their wires: at a
+# margin of 5 ps one threshold change gave +5.0 ps on the repair's timer and
+# -0.5 ps once extracted, so the margin is 12 ps.
+export TIMING_ECO_SETUP_MARGIN_PS = 12
 
 # ECO 1
 # eco/eco1/layout.tcl: the gate and inverter that each formatter lane gets,

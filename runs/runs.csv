@@ -42,3 +42,14 @@ release-1.2,1d9bb27,sign-off,4,63841,4.81,0.0,6.6,,4,42842,54.1,release_1_2.rst
 wire-eco-1.2,5f97981,routed wire ECO,4,,5.2,0.0,6.7,,0,42842,,release_1_2.rst
 signoff-1.2-wire,5f97981,sign-off,4,63841,4.12,0.0,7.4,,1,42842,54.1,release_1_2.rst
 patch-eco-1.2,4368c68,routed wire ECO second pass,4,,5.2,0.0,6.7,,0,42842,,release_1_2.rst
+place-1.3,e71ae38,place,4,,-54.1,-474.2,,,,42842,52.3,release_1_3.rst
+cts-1.3,e71ae38,cts,4,,-11.4,-18.6,7.4,,,42842,52.9,release_1_3.rst
+grt-1.3,e71ae38,global route,4,,-149.7,-5818.8,2.7,0,,42842,53.7,release_1_3.rst
+route-1.3,e71ae38,detailed route,4,,-164.9,-1664.6,-19.6,,0,42842,,release_1_3.rst
+eco-1.3,e71ae38,routed ECO,4,,-150.0,-2224.6,2.2,0,0,42842,,release_1_3.rst
+mend-1.3-first,08493e2,routed ECO mending round,4,,,,,,,42842,,release_1_3.rst
+mend-1.3,5ab6c82,routed ECO mending round,4,,-43.6,-396.3,9.8,,0,42842,,release_1_3.rst
+clock-eco-1.3,5ab6c82,routed clock ECO,4,,-43.6,-396.3,9.8,,,42842,,release_1_3.rst
+swap-1.3,5ab6c82,threshold swaps,4,,-9.5,-17.1,9.8,,,42842,,release_1_3.rst
+wire-eco-1.3,5ab6c82,routed wire ECO,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
+patch-eco-1.3,5ab6c82,routed wire ECO second pass,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
