@@ -292,19 +292,22 @@ $(WIRE_ECO_STAMP): $(ECO_STAMP)
 	touch $@
 
 $(PATCH_ECO_STAMP): $(WIRE_ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_7_patch.odb
 	test -f $(FLOW_RESULTS)/5_6_wire.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_6_wire.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_patch.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-patch.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-patch.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_7_patch.odb
 	touch $@
 
 # Routed timing ECO: the last setup and slew misses, repaired on the
 # extracted parasitics with new routes for the changed nets alone
-# (flow/route_timing.tcl). The wire ECO's database is kept as 5_7_patch.odb.
+# (flow/route_timing.tcl). The wire ECO's second pass keeps its database as
+# 5_7_patch.odb for it; a build whose second pass ran before that was kept
+# takes it from 5_route.odb.
 $(TIMING_ECO_STAMP): $(PATCH_ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_7_patch.odb
+	test -f $(FLOW_RESULTS)/5_7_patch.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_7_patch.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-timing.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-timing.log; exit 1; }
