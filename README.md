@@ -178,7 +178,7 @@ SIGNOFF PASS.
 | `make flow-keys` | the content key of each flow stage |
 | `make final-picture` | the routed block with its RAMs, cells and clock trunk, as in the picture above |
 | `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
-| `make wire-eco`, `make patch-eco` | the two passes of the routed wire ECO, through the stages before them |
+| `make wire-eco`, `make patch-eco`, `make timing-eco` | the two passes of the routed wire ECO and the routed timing ECO, through the stages before them |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
 | `make global-place-check` | constraints of both modes (unmatched objects, unconstrained endpoints), macro legality and supply connections on the global-placement database |
