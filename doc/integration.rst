@@ -126,12 +126,13 @@ their hold check cut by the constraints, so they show as cut on both sides.
 Accuracy of the timing models
 -----------------------------
 
-On the release 1.2 database (record Release 1.2) the model check passes at
+On the release 1.3 database (record Release 1.3) the model check passes at
 both corners: every port figure is within the tolerance, the largest
-difference being clock-to-output on ``program_out[0]``, the model 5.8 ps
-early at SS (flat 562.1 ps, 2% = 11.2 ps) and 5.6 ps early at FF (flat
-316.4 ps, 2% = 6.3 ps). Setup and hold at the inputs agree within 0.5 ps.
-On release 1.1 the largest was ``program_out[11]``, 5.2 ps early at SS and
+difference being clock-to-output on ``program_out[1]``, the model 4.6 ps
+early at SS (flat 492.5 ps, 2% = 9.9 ps) and 5.2 ps early at FF (flat
+297.9 ps, 2% = 6.0 ps). Setup and hold at the inputs agree within 0.5 ps.
+On release 1.2 the largest was ``program_out[0]``, 5.8 ps early at SS and
+5.6 ps at FF, and on release 1.1 ``program_out[11]``, 5.2 ps early at SS and
 5.9 ps at FF.
 
 The model leaves out the wire between an output's last cell and its pin.
@@ -311,7 +312,7 @@ A flop that is both gated and a port register appears in both groups. In
 at the port, because OpenSTA passes no clock through a kit clock gate whose
 test enable is held high. The tree is the same in both modes.
 
-On the release database (release 1.2, record Release 1.2, flow's final
+On the release database (release 1.3, record Release 1.3, flow's final
 report, routed parasitics, late arrivals with the constraints' derates) the
 clock figures are as follows. The arrival tables of the hand-off give every
 group.
@@ -326,28 +327,26 @@ group.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 265.1 to 336.9, mean 301.3
-     - 71.8 over flops and RAM internal points (limit 80)
+     - 270.9 to 326.1, mean 299.1
+     - 55.2 over flops and RAM internal points (limit 80)
    * - ``core_clk``
      - FF
-     - 144.2 to 191.6, mean 166.6
-     - 47.4 over flops, 61.4 with the RAM internal points
+     - 148.0 to 182.5, mean 165.3
+     - 34.4 over flops, 50.5 with the RAM internal points
    * - ``reg_clk``
      - SS
-     - 133.4 to 182.1, mean 141.5
-     - 48.7
+     - 120.3 to 134.7, mean 125.4
+     - 14.4
    * - ``reg_clk``
      - FF
-     - 65.1 to 93.5, mean 70.8
-     - 28.4
+     - 57.3 to 69.2, mean 61.7
+     - 11.8
 
-A few clock cells are RVT or SLVT rather than LVT: the routed clock ECO
-changed their threshold to trim the skew (``clock_match_39`` and
-``clock_leaf_173`` to RVT, ``clock_gate_clone_13`` to SLVT).
+The routed clock ECO made no threshold change in release 1.3, since the
+skew was already under its target.
 
-The seven ``reg_clk`` flops of the register port that stood furthest from
-their leaf buffer hang on a buffer of their own, which the routed ECO placed
-among them (in release 1.0 only one of them had moved to it).
+The routed ECO gives ``reg_clk`` sinks that see too much slew a leaf
+buffer of their own. In release 1.3 no leaf net needed one.
 
 
 Port timing
@@ -442,10 +441,10 @@ points in the arrival tables and the model arcs through the RAMs. The power
 and IR figures use the memory team's power estimate and are estimates too.
 
 Release 1.1 is signed off by the sign-off command (SIGNOFF PASS), with the
-own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.2
-(record Release 1.2) closes that skew (71.8 ps at SS) but is not signed off:
-its sign-off runs fail on one DRC marker (V1.S.2) and four M6 spacing
-violations between clock trunk nets and signal nets, both in
-``signoff/pending``. Its pins, outline and RAM placement are those of
-release 1.1, and every view is written again from its database. The targets table in the
-README, section Status, gives the measured figure against every limit.
+own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.3
+(record Release 1.3) is laid out anew for two RTL mends of ``ingest_ready``
+and meets that skew (55.2 ps at SS), but is not signed off: setup at SS
+misses by 2.5 ps on two endpoints, which stands in ``signoff/pending``. Its
+pins, outline and RAM placement are those of release 1.1, and every view is
+written again from its database. The targets table in the README, section
+Status, gives the measured figure against every limit.

@@ -2,6 +2,80 @@
 Amla-RRE release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 of ``amla_rre`` is the RTL of commit 2cc614d at ``NUM_BINS`` =
+4 and the routed database of the flow of commit ca26178, built from an
+empty build folder in a fresh clone (record Release 1.3 in ``runs/``). The
+pins, the outline, the RAM placement and the hand-off's contents are those
+of release 1.2.
+
+Two faults of ``ingest_ready`` are mended:
+
+- When a job's 2,560th beat carried a plane-order error, ``ingest_ready``
+  fell for one cycle, although the job went on to the beat with
+  ``ingest_last``. It now stays high from the job's first beat to the beat
+  that ends it.
+- The next job's first beat waited until the decoder had taken the last
+  beat of the job before. It is now taken a few cycles after the output
+  pass has issued its last read, while the decoder may still hold the
+  tail. ``STATUS`` bit 1 stays high until a job's last decoder beat is
+  taken, so it may now cover two jobs at once.
+
+Neither changes the data, the offset updates or the write-backs. The job
+time without backpressure (2,917 cycles on the bench, 3,000 allowed) and the
+offset latency (15 cycles, 16 allowed) are unchanged.
+
+The flow routes the trunk's neighbours at the kit's spacing from the
+detailed route on, repairs setup in the mending round on the extracted
+parasitics, and ends with a routed timing ECO. ECO 1 is not part of this
+release.
+
+**Release 1.3 is not signed off.** The whole sign-off run and the release
+run of its database ended with SIGNOFF FAIL on one item: setup at SS in
+``func``, -2.5 ps on two endpoints, which stands in ``signoff/pending``.
+Every other check passes, as do the own checks and the hand-off checks.
+Release 1.1 stays the signed-off release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Limit
+     - Release 1.2 (5f97981)
+     - Release 1.3
+   * - Setup at SS, sign-off
+     - 0 ps
+     - +4.12 ps
+     - -2.45 ps
+   * - Hold at FF, sign-off
+     - 0 ps
+     - +7.4 ps
+     - +10.0 ps
+   * - Clock skew at SS, own clock report
+     - 80 ps
+     - 71.7 ps
+     - 55.2 ps
+   * - Clock insertion at SS
+     - 350 ps
+     - 336.9 ps
+     - 326.1 ps
+   * - Routing, DRC
+     - clean
+     - 1 M6 spacing violation
+     - clean
+   * - IR drop, VDD at SS
+     - 3%
+     - 2.17%
+     - 2.12%
+
+The hand-off's views are written again from the release 1.3 database. The
+model check passes at both corners (every one of 1,698 timed port figures
+within 5 ps or 2%; the largest difference is clock-to-output on
+``program_out[1]``, the model 4.6 ps early at SS and 5.2 ps at FF).
+
 Release 1.2
 ===========
 

@@ -105,6 +105,22 @@ pinned thread counts (8, and 14 for the routed stages). Wall times:
    * - threshold swaps
      - 158 s
      - d0e55f7faa496abb
+   * - routed wire ECO, first pass
+     - 1,310 s
+     - 3a38c8072535fedf
+   * - routed wire ECO, second pass
+     - 180 s
+     - 6dd3045d09de5aab
+   * - routed timing ECO (second run)
+     - 1,641 s
+     - b35d1dc5089e6cfc
+   * - final stage and net names
+     - 515 s and 3 s
+     - e496c1a7f6403ec7, 9abb04957a79766d
+
+From the start of synthesis to the net names the clone took 16,337 s of
+wall time (4.5 h), which includes the stopped first form of the mending
+round and the timing ECO's first run.
 
 Placement, tree and global route
 --------------------------------
@@ -169,6 +185,18 @@ Routed steps
      - -9.5
      - +9.7
      - 0 sites, nothing routed
+   * - routed timing ECO, first run (ad9bc40, setup margin 5 ps)
+     - -9.5 to -0.5
+     - +9.7 to +10.0
+     - ``input450`` moved to its pin (slew pins 1 to 0); setup repair +5.05
+       ps on its timer with one threshold change; 2 hold buffers; 6 nets
+       routed again, 0 markers, 0 wire sites
+   * - routed timing ECO (``5_8_timing.txt``, 58d6db3, margin 12 ps)
+     - -9.5 to -2.5
+     - +9.7 to +10.0
+     - ``input450`` moved (slew pins 1 to 0); setup repair +12.2 ps on its
+       timer (37 cells: 12 resized, 25 threshold changes, 1 buffer); 6 hold
+       buffers; 45 nets routed again, 0 markers, 0 wire sites
 
 Two causes set the misses. First, the ECO round's repair meets setup on
 its estimates, and the whole new route read 150 ps worse on the extracted
@@ -187,3 +215,88 @@ endpoints stayed at -9.5 ps behind the fanout tree of
 and the input buffer of ``program_in[243]`` stood 138 um from its pin, so
 the port's own wire took its input 0.48 ps over the 320 ps limit. The
 routed timing ECO was added for these.
+
+The timing ECO mended the slew pin but not setup. In both runs the repair
+met its margin on its own timer and the extracted result fell short: the
+repair estimates the nets of each cell that it changes from placement,
+which read lighter than their routed wires, so even a threshold change with
+every wire kept gains less than the repair counts. The first run left
+``u_valley.g_pair[1].curvature[18]`` at -0.5 ps. The second, at a 12 ps
+margin, changed more cells and routed 45 nets again, left that endpoint at
+-0.5 ps again and moved another to -2.5 ps::
+
+   u_formatter.out_word[36]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1213.03 1215.48   -2.45 (VIOLATED)
+   u_valley.g_pair[1].curvature[18]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1191.47 1192.00   -0.53 (VIOLATED)
+
+The second run's database is the release database. A repair that reads the
+extracted parasitics after each change, or a further round of the timing ECO
+on its own result, is the next step; neither was run.
+
+
+Sign-off run and release run
+----------------------------
+
+The clone ran at commit ca26178 from the timing ECO on; every earlier stage
+kept its key from the commits named above, so a build of ca26178 gives the
+same stages. The whole sign-off run (``--record``, 1,527 s) and the release
+run (1,601 s) ran side by side on the net-named database, with the own
+checks (613 s), the floorplan rules and ``make handoff`` (1,099 s) beside
+them. Both runs ended::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.002455 ns (at least 0), u_bin_classifier.lane_bin[37]$_DFF_P_/QN to u_formatter.out_word[36]$_DFFE_PP_/D; 2 of 17206 endpoints miss, by 0.002987 ns in all
+   SIGNOFF FAIL amla_rre (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL amla_rre (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pending list was empty when the runs started; the setup miss now stands
+in it. Figures of the sign-off run (``runs/signoff.csv`` holds those that it
+records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (5f97981)
+     - Release 1.3
+   * - Setup SS / TT / FF (``func``)
+     - +4.12 / +105.4 / +153.1 ps
+     - -2.45 / +111.3 / +170.3 ps
+   * - Hold FF / TT / SS
+     - +7.4 / +11.8 / +20.9 ps
+     - +10.0 / +16.4 / +25.9 ps
+   * - Clock skew (sign-off) / port register skew
+     - 62.6 / 38.3 ps
+     - 51.6 / 25.7 ps
+   * - Clock-pin slew, TT
+     - 50.9 ps
+     - 42.1 ps
+   * - IR drop, VDD at SS
+     - 2.17% (13.6 mV)
+     - 2.12% (13.4 mV)
+   * - Power, sign-off workload
+     - 117.3 mW
+     - 117.1 mW
+   * - Placed cells / utilization
+     - 63,841 / 54.1%
+     - 63,067 / 53.9%
+   * - Wire length
+     - 637,378 um
+     - 620,071 um
+   * - DRC / router violations
+     - 0 judged / 1 M6 item
+     - 0 judged / 0
+
+Own checks (``make own-checks``): scan shift through 16 chains of 256
+bits, four-state reset, hold buffers 3.55% of the cell area, SLVT 8.68% of
+cells, utilization 52.30% of the core on the placed database, and the own
+clock report in both modes (``core_clk`` at SS: insertion 326.1 ps, skew
+55.2 ps; at FF: 198.5 ps and 50.5 ps with the RAM points) all pass. The
+floorplan rules on the placed database: ``check_floorplan: all rules met``.
+``make handoff``: the LEF check, the SDC check (worst setup in the
+stand-alone SDC -2.45 ps at SS, as in the project's) and the model check
+pass; the largest model difference is clock-to-output on
+``program_out[1]``, 4.6 ps early at SS and 5.2 ps at FF.
+
+Not run: a sign-off run after the setup miss was put on the pending list,
+and the repair that reads the extracted parasitics again after each
+change.

@@ -53,3 +53,5 @@ clock-eco-1.3,5ab6c82,routed clock ECO,4,,-43.6,-396.3,9.8,,,42842,,release_1_3.
 swap-1.3,5ab6c82,threshold swaps,4,,-9.5,-17.1,9.8,,,42842,,release_1_3.rst
 wire-eco-1.3,5ab6c82,routed wire ECO,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
 patch-eco-1.3,5ab6c82,routed wire ECO second pass,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
+timing-eco-1.3-first,ad9bc40,routed timing ECO,4,,-0.5,-0.5,10.0,,0,42842,,release_1_3.rst
+timing-eco-1.3,58d6db3,routed timing ECO,4,,-2.5,-3.0,10.0,,0,42842,,release_1_3.rst

@@ -11,10 +11,10 @@ retry on it. The block is one flat ASAP7 level, `amla_rre`, with 20 plane RAMs
 (`fakeram_256x64`), one reference RAM (`fakeregfile_64x64`) and about 55,000
 standard cells at 1.06 GHz (943 ps).
 
-![Routed amla_rre, release 1.2](runs/final_release_1_2.png)
+![Routed amla_rre, release 1.3](runs/final_release_1_3.png)
 
-(The routed database of release 1.2, from the rebuild of commit 1d9bb27 in
-record `runs/release_1_2.rst`, drawn by `make final-picture`: plane
+(The routed database of release 1.3, from the rebuild of commit ca26178 in
+record `runs/release_1_3.rst`, drawn by `make final-picture`: plane
 RAMs in grey in the north and south rows with their halos, the reference RAM
 at the east end of the central band, standard cells (blue), flops (orange),
 buffers (green), the `core_clk` trunk's routed wires (purple: root, center,
@@ -31,118 +31,116 @@ architecture in [doc/design_review.rst](doc/design_review.rst).
 Release 1.1, commit 14711ea, stays the signed-off release: its whole
 sign-off run and its release run ended with SIGNOFF PASS (record
 `runs/release_1_1.rst`), with the own clock report's skew at SS open (81.1
-ps against 80 ps).
+ps against 80 ps). Release 1.2 (commit 4368c68) was never signed off, and
+its database is not rebuilt any more.
 
-Release 1.2 (RTL of df63e0c) was rebuilt from an empty build folder in a
-fresh clone, every stage from committed files (record
-`runs/release_1_2.rst`). **It is not signed off.** It closes the own clock
-report's skew (71.7 ps at SS, 63.2 ps at FF, both modes) and puts setup at
-SS above zero on both timers. The rebuild of commit 1d9bb27 failed sign-off
-on one DRC marker and four M6 spacing violations that the detailed router
-did not report. A routed wire ECO (commit 5f97981) removed all five, and
-the whole sign-off run and the release run of its database ended with
-SIGNOFF FAIL on two items only: the DRC check's pending row for the marker,
-which had nothing left under it and is removed, and one new M6 spacing
-violation, a 2 nm router patch 71 nm from a trunk wire (72 nm asked), which
-stands in `signoff/pending`. A second pass
-of the wire ECO (commit 4368c68) routed that net again and left no site by
-its own lists; the sign-off command has not yet run on its database. The
-table below is from the sign-off run and the own checks of the wire ECO's database (commit
-5f97981).
+Release 1.3 is the RTL of commit 2cc614d at `NUM_BINS` = 4, laid out anew
+from an empty build folder in a fresh clone at commit ca26178 (record
+`runs/release_1_3.rst`). Its RTL keeps `ingest_ready` high through a job
+that goes past its 2,560th beat after a plane-order error, and lets the
+next job start a few cycles after the last read while the decoder still
+holds the job's tail (STATUS bit 1 stays high until the last decoder beat
+is taken). **It is not signed off.** The whole sign-off run and the
+release run of its database ended with SIGNOFF FAIL on one item only: setup
+at SS in `func` misses by 2.5 ps on two endpoints (27 and 28 checks pass).
+Every own check and every hand-off check passes. The table below is from
+those runs, the own checks and `make handoff` on that database.
 
-The RTL is frozen at `NUM_BINS` = 4 (RTL of commit df63e0c). The die is
-260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of 253.476 x
-169.020 um, with the core's origin at (3.240, 2.160) um. The flow after
-detailed route has six stamped steps: a routed ECO round (output buffers
-moved to their pins, repair, a whole new route), a mending round (slew and
-hold repair on the extracted parasitics, new routes for its changed nets
-alone), a routed clock ECO (threshold changes of clock cells that trim the
-skew, every wire kept), threshold swaps that aim at 5 ps of setup at SS,
-and the two passes of the routed wire ECO, which route again the wires
-that break the kit's spacing and V1 corner rules where the router does not
-see them.
+The die is 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of
+253.476 x 169.020 um, with the core's origin at (3.240, 2.160) um. The flow
+after detailed route has seven stamped steps: a routed ECO round (output
+buffers moved to their pins, repair, a whole new route), a mending round
+(slew, setup and hold repair on the extracted parasitics, new routes for
+its changed nets alone), a routed clock ECO (threshold changes of clock
+cells that trim the skew, every wire kept), threshold swaps that aim at 5
+ps of setup at SS, the two passes of the routed wire ECO, which route again
+the wires that break the kit's spacing and V1 corner rules where the router
+does not see them, and a routed timing ECO for the last setup and slew
+misses on the extracted parasitics (input buffers moved to their pins,
+repair, new routes for the changed nets alone).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.2, wire ECO (5f97981), sign-off run |
-| utilization of the core | 52% | 52.55% (own check), 54.1% with the ECO's cells (sign-off) | same |
-| floorplan, pin and scan rules | all met | all met, 16 chains | rebuild of 1d9bb27, placed database (unchanged since) |
-| setup, SS | 0 ps or better | +4.12 ps (TT +105.4 ps, FF +153.1 ps); flow's timer +5.2 ps | 5f97981, sign-off run |
-| hold, FF | 0 ps or better | +7.4 ps (TT +11.8 ps, SS +20.9 ps) | same |
-| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 336.9 ps / 71.7 ps, both modes | same database, own checks |
-| clock skew, FF, with RAM points | 80 ps | 63.2 ps | same |
-| clock skew, sign-off's figure | 80 ps | 62.6 ps | 5f97981, sign-off run |
-| port register skew | 47 ps | 38.3 ps | same |
-| clock-pin slew, TT | 60 ps | 50.9 ps | same |
+| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.3 (ca26178), sign-off run |
+| utilization of the core | 52% | 52.30% (own check, placed database), 53.9% with the ECO's cells (sign-off) | same |
+| floorplan, pin and scan rules | all met | all met, 16 chains | same, placed database |
+| setup, SS | 0 ps or better | **-2.5 ps** on 2 of 17,206 endpoints (open); TT +111.3 ps, FF +170.3 ps, `shift` +493.2 ps at SS; flow's timer -2.5 ps | same, sign-off run |
+| hold, FF | 0 ps or better | +10.0 ps (TT +16.4 ps, SS +25.9 ps) | same |
+| clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 326.1 ps / 55.2 ps, both modes | same database, own checks |
+| clock skew, FF, with RAM points | 80 ps | 50.5 ps | same |
+| clock skew, sign-off's figure | 80 ps | 51.6 ps | same, sign-off run |
+| port register skew | 47 ps | 25.7 ps | same |
+| clock-pin slew, TT | 60 ps | 42.1 ps | same |
 | data slew, SS | 320 ps | pass, no pin over | same |
 | DRC | no class beyond a stock block's | pass, 0 markers judged | same |
-| routing | clean | **1 M6 spacing violation** (open; the second pass's own lists read 0, sign-off not yet run) | same |
+| routing | clean | pass, 0 router violations | same |
 | LVS, parasitics | clean | pass | same |
-| IR drop, VDD at SS | 3% | 2.17% (13.6 mV) | same |
-| power, sign-off workload | - | 117.3 mW (estimates for the RAMs) | same |
-| hold buffers | under 10% of cell area | 3.29% | same database, own checks |
-| SLVT share | 35% | 7.50% | same |
-| job length, no backpressure | 3,000 cycles | 2,917 cycles | 5f97981, sign-off run |
+| IR drop, VDD at SS | 3% | 2.12% (13.4 mV) | same |
+| power, sign-off workload | - | 117.1 mW (estimates for the RAMs) | same |
+| hold buffers | under 10% of cell area | 3.55% | same database, own checks |
+| SLVT share | 35% | 8.68% | same |
+| job length, no backpressure | 3,000 cycles | 2,917 cycles | same, sign-off run |
 | last sense beat to offset update | 16 cycles | 15 cycles | same |
-| bench runs, RTL and gate-level, reset | all pass | pass | same |
+| bench runs, RTL and gate-level, reset | all pass | pass (9 runs) | same |
 | scan shift through all chains (own check) | pass | pass, 16 chains of 256 bits | same database, own checks |
-| mutants, all modules / control logic | 85% / 70% | 100% / 90% | 5f97981, sign-off run |
+| mutants, all modules / control logic | 85% / 70% | 100% / 90% | same, sign-off run |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | same |
 | equivalence, RTL match, structure, crossings | pass | pass | same |
-| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 5.8 / 5.6 ps early (`program_out`); LEF and SDC checks pass | same database, `make handoff` |
+| hand-off model check, SS / FF | 5 ps or 2% | pass: all 1,698 timed port figures within; worst clock-to-output 4.6 / 5.2 ps early (`program_out[1]`); LEF and SDC checks pass | same database, `make handoff` |
 
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
 
-Open (in `signoff/pending`): routing, one M6 spacing violation between
-`clock_branch_0_net` and `u_plane_array.u_ram_p8_h1.macro_data[34]` at
-(25.632, 7.808) um on the wire ECO's database. The router moved that net
-while it routed the listed ones, and the wire ECO's own list read wire
-segments only, not the router's patches. The second pass lists patches and
-via pads too (it finds exactly this site on that database), routes the net
-again and fails unless nothing is left. Its run on the wire ECO's
-database left no site by either list and no router violation, with timing
-unchanged on the flow's timer (record `runs/release_1_2.rst`, section
-Second pass of the wire ECO). The sign-off command, the own checks and the
-hand-off have not run on its database yet, so the item stays open.
+Open (in `signoff/pending`): setup at SS, -2.45 ps at
+`u_formatter.out_word[36]` (from the classifier flop of lane 12) and -0.53
+ps at `u_valley.g_pair[1].curvature[18]`. The threshold swaps left -9.5 ps;
+the routed timing ECO, which repairs on the extracted parasitics and routes
+the changed nets again, met its margin on its own timer in two runs (5 and
+12 ps), but its repair estimates the nets of every cell that it changes
+from placement, and the extracted result came out at -0.5 and -2.5 ps
+(record `runs/release_1_3.rst`, section Routed steps). A repair that reads
+the extracted parasitics again after each change is the next step.
 
-Closed by release 1.2's flow: the own clock report's skew (81.1 to 71.7 ps
-at SS; three threshold changes of clock cells by the routed clock ECO, on a
-tree whose gate-level cells are now sized too), setup at SS with a margin
-on both timers (the swaps aim at 5 ps), the DRC marker and the four M6
-spacing violations of the rebuild.
+Closed by release 1.3: both RTL faults, with a bench test for each that
+fails on the RTL of release 1.2 (commit 3c12c3c); the own clock report's
+skew (55.2 ps at SS, 50.5 ps at FF); the trunk spacing and V1 sites of the
+wire ECO (0 left by both lists, and the sign-off routing and DRC checks
+pass); the input port slew (an input buffer 138 um from its pin, moved next
+to it by the timing ECO).
 
-ECO 1, a cell that flips more than once goes to the decoder with rel = 1
-(release 1.3), is built as patches in `eco/eco1/` that `make` applies to a
-copy of the repository, with its own sign-off configuration
-(`signoff/amla_rre_eco1.toml`) and a layout stage on the routed release
-database (`eco/eco1/layout.tcl`). The patched bench passes on the patched
-RTL (`make eco1-function`), and the frozen bench fails on the patched RTL
-and on a trial ECO netlist at multi-flip cells only (`make
-eco1-bench-demo`, `make eco1-netlist-demo`). The layout stage has run on
-a trial copy up to placement and repair (128 OR gates, 108 inverters, 24
-buffers, setup +4.0 ps on estimated parasitics), not yet through its route
-on the release database; ECO 1 has no sign-off run yet.
+The RTL's mutant check passes (30 of 30, and 18 of 20 in control logic).
+Two control mutants survive (release 1.2 also had 18 of 20), and no bench
+run reaches them: `rre_registers.sv` line 80 (`~rst & (state == IDLE)`
+stuck at 1) changes the access fields only if a request falls and rises
+again within the few cycles of a reference access, which the register
+port's reset length rules out, and `rre_reference.sv` line 108 (the reset
+of `engine_read_q` lost) changes nothing once a core reset lasts two
+cycles, while the interface asks four.
+
+ECO 1 (a cell that flips more than once goes to the decoder with rel = 1)
+was planned as an ECO on the release 1.2 database. Its patches, design
+file, sign-off configuration (`signoff/amla_rre_eco1.toml`) and layout
+stage stay in `eco/` outside the build and CI; they run at commit b1021f5
+(`make eco1-function`, `make eco1-bench-demo`, `make eco1-netlist-demo`
+there), where its layout stage had not yet run through its route.
 
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
 placement made legal without the placement stage's repair, and `make
-signoff` holds the flow's placed database to the same rules. A clean clone of commit fe7cab2 with an empty build folder and an empty
-HOME, with nothing else running on the 15-core machine, passed `.ci/run`
-in 1,459 s (24.3 minutes), over the aim of 20. The flow's chain sets that
-time: synthesis 4.8 minutes, floorplan 4.2, global placement 9.3, the
-early sign-off run 2.4 and the global-placement check 2.9; the function
-checks (bench, coverage and mutants, 7.9 minutes) run beside it (record
-`runs/release_1_2.rst`, section `make ci`). Since commit 5cd6951 that
-branch also runs ECO 1's model tests and bench after the release's; in a
-clean clone with an empty HOME they took 6.0 minutes on a loaded machine.
-A clean clone of commit 4d46780 with an empty build folder and an empty
-HOME passed `.ci/run` in 1,717 s, with a 14-thread detailed route running
-beside it; it has not been timed on an idle machine since. The
-global-placement check leaves out, in `shift`, 5,888 endpoints behind clock
-gates held open by `scan_en` and 2,183 scan data inputs, which OpenSTA does
-not time there. Sign-off's own `constrained` check covers both modes on the
-routed block.
+signoff` holds the flow's placed database to the same rules. On an idle
+machine a clean clone passed `.ci/run` in 1,459 s (commit fe7cab2, record
+`runs/release_1_2.rst`, section `make ci`), over the aim of 20 minutes; the
+flow's chain sets that time. Since then ECO 1's checks have left CI and the
+bench has gained one run. A clean clone of commit 4afcc1d with an empty
+build folder and an empty HOME passed `.ci/run` in 1,883 s, run at the
+lowest priority beside the rebuild's detailed route, so it has not been
+timed idle at this release. A clean clone of commit 81f624d ran it
+again beside the two sign-off runs: the function checks passed, and the
+global-placement check's supply step ran out of its 900 s time-out under
+that load (the same check, run again in that clone once the machine was idle, passed in 101 s). The global-placement check leaves out, in `shift`,
+5,888 endpoints behind clock gates held open by `scan_en` and 2,183 scan
+data inputs, which OpenSTA does not time there. Sign-off's own
+`constrained` check covers both modes on the routed block.
 
 ## Layout of the repository
 
