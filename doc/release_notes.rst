@@ -27,9 +27,10 @@ Neither changes the data, the offset updates or the write-backs. The job
 time without backpressure (2,917 cycles on the bench, 3,000 allowed) and the
 offset latency (15 cycles, 16 allowed) are unchanged.
 
-The flow routes the trunk's neighbours at the kit's spacing from the
-detailed route on, repairs setup in the mending round on the extracted
-parasitics, and ends with a routed timing ECO. ECO 1 is not part of this
+The detailed route holds the trunk's neighbours to the kit's spacing table
+(the wire ECO still found four sites and routed them again), the mending
+round also repairs setup on the extracted parasitics, and a routed timing
+ECO ends the flow. ECO 1 is not part of this
 release.
 
 **Release 1.3 is not signed off.** The whole sign-off run and the release

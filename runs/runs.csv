@@ -55,3 +55,4 @@ wire-eco-1.3,5ab6c82,routed wire ECO,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
 patch-eco-1.3,5ab6c82,routed wire ECO second pass,4,,-9.5,-17.2,9.7,,0,42842,,release_1_3.rst
 timing-eco-1.3-first,ad9bc40,routed timing ECO,4,,-0.5,-0.5,10.0,,0,42842,,release_1_3.rst
 timing-eco-1.3,58d6db3,routed timing ECO,4,,-2.5,-3.0,10.0,,0,42842,,release_1_3.rst
+signoff-1.3,ca26178,sign-off,4,63067,-2.45,-3.0,10.0,,0,42842,53.9,release_1_3.rst
