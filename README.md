@@ -101,8 +101,8 @@ from placement, and the extracted result came out at -0.5 and -2.5 ps
 (record `runs/release_1_3.rst`, section Routed steps). A repair that reads
 the extracted parasitics again after each change is the next step.
 
-Closed by release 1.3: both RTL faults, with a bench test for each that
-fails on the RTL of release 1.2 (commit 3c12c3c); the own clock report's
+Closed by release 1.3: both RTL faults, with a bench test for each
+(commit 3c12c3c) that fails on the RTL of release 1.2; the own clock report's
 skew (55.2 ps at SS, 50.5 ps at FF); the trunk spacing and V1 sites of the
 wire ECO (0 left by both lists, and the sign-off routing and DRC checks
 pass); the input port slew (an input buffer 138 um from its pin, moved next
