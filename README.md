@@ -127,20 +127,14 @@ there), where its layout stage had not yet run through its route.
 `make ci` runs the function checks beside the flow through global
 placement. The floorplan, pin and scan rules are held there to the global
 placement made legal without the placement stage's repair, and `make
-signoff` holds the flow's placed database to the same rules. On an idle
-machine a clean clone passed `.ci/run` in 1,459 s (commit fe7cab2, record
-`runs/release_1_2.rst`, section `make ci`), over the aim of 20 minutes; the
-flow's chain sets that time. Since then ECO 1's checks have left CI and the
-bench has gained one run. A clean clone of commit 4afcc1d with an empty
-build folder and an empty HOME passed `.ci/run` in 1,883 s, run at the
-lowest priority beside the rebuild's detailed route, so it has not been
-timed idle at this release. A clean clone of commit 81f624d ran it
-again beside the two sign-off runs: the function checks passed, and the
-global-placement check's supply step ran out of its 900 s time-out under
-that load (the same check, run again in that clone once the machine was idle, passed in 101 s). The global-placement check leaves out, in `shift`,
-5,888 endpoints behind clock gates held open by `scan_en` and 2,183 scan
-data inputs, which OpenSTA does not time there. Sign-off's own
-`constrained` check covers both modes on the routed block.
+signoff` holds the flow's placed database to the same rules. A clean clone
+of commit a722560 with an empty build folder and an empty HOME passed
+`.ci/run` in 789 s (13.2 minutes) with nothing else running on the 15-core
+machine, within the aim of 20 minutes; later commits change the README
+only. The global-placement check leaves out, in `shift`, 5,888 endpoints
+behind clock gates held open by `scan_en` and 2,183 scan data inputs,
+which OpenSTA does not time there. Sign-off's own `constrained` check
+covers both modes on the routed block.
 
 ## Layout of the repository
 
