@@ -151,6 +151,15 @@ export WIRE_ECO_V1_CORNER_NM = 30
 # -0.5 ps once extracted, so the margin is 12 ps.
 export TIMING_ECO_SETUP_MARGIN_PS = 12
 
+# Routed threshold ECO
+# flow/route_vt.tcl: the setup target at SS on the timing ECO's extracted
+# parasitics, ps (as for the threshold swaps, sign-off's timer and a
+# rebuild each move the worst path by a little), the hold floor at FF and
+# SS, ps (the flow's hold margin, HOLD_SLACK_MARGIN), and the most steps.
+export VT_ECO_SETUP_MARGIN_PS = 5
+export VT_ECO_HOLD_FLOOR_PS = 10
+export VT_ECO_STEPS = 60
+
 # ECO 1
 # eco/eco1/layout.tcl: the gate and inverter that each formatter lane gets,
 # and the margins that repair around the change aims at on the extracted

@@ -92,7 +92,9 @@ PATCH_ECO_KEY := $(call STAGE_KEY,--section 'Routed wire ECO' --value $(WIRE_ECO
   flow/patch_sites.py flow/wire_sites.py flow/eco_procs.tcl flow/eco_extract.tcl)
 TIMING_ECO_KEY := $(call STAGE_KEY,--section 'Routed timing ECO' --section 'Routed wire ECO' --value $(PATCH_ECO_KEY) \
   flow/route_timing.tcl flow/patch_sites.py flow/wire_sites.py flow/eco_procs.tcl flow/eco_extract.tcl flow/clock_report.tcl)
-FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(TIMING_ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
+VT_ECO_KEY := $(call STAGE_KEY,--section 'Routed threshold ECO' --value $(TIMING_ECO_KEY) flow/route_vt.tcl \
+  flow/swap_apply.tcl flow/clock_report.tcl)
+FINAL_KEY := $(call STAGE_KEY,--section Finishing --value $(VT_ECO_KEY) flow/final_report.tcl flow/clock_report.tcl)
 
 VIEWS_STAMP := $(FLOW_BUILD)/stamps/views-$(VIEWS_KEY)
 SYNTH_STAMP := $(FLOW_STAMPS)/synth-$(SYNTH_KEY)
@@ -111,12 +113,13 @@ ECO_STAMP := $(FLOW_STAMPS)/eco-$(ECO_KEY)
 WIRE_ECO_STAMP := $(FLOW_STAMPS)/ecowire-$(WIRE_ECO_KEY)
 PATCH_ECO_STAMP := $(FLOW_STAMPS)/ecopatch-$(PATCH_ECO_KEY)
 TIMING_ECO_STAMP := $(FLOW_STAMPS)/ecotiming-$(TIMING_ECO_KEY)
+VT_ECO_STAMP := $(FLOW_STAMPS)/ecovt-$(VT_ECO_KEY)
 FINAL_STAMP := $(FLOW_STAMPS)/final-$(FINAL_KEY)
 NAMED_KEY := $(call STAGE_KEY,--value $(FINAL_KEY) flow/net_names.tcl)
 NAMED_STAMP := $(FLOW_STAMPS)/named-$(NAMED_KEY)
 
 .PHONY: views synth floorplan early-db place place-report place-picture synth-cells \
-  floorplan-check-demo flow-keys flow-clean cts global-route route eco-round eco-mend clock-eco eco wire-eco patch-eco timing-eco final named final-picture final-layers-picture
+  floorplan-check-demo flow-keys flow-clean cts global-route route eco-round eco-mend clock-eco eco wire-eco patch-eco timing-eco vt-eco final named final-picture final-layers-picture
 
 views: $(VIEWS_STAMP)
 synth: $(SYNTH_STAMP)
@@ -133,6 +136,7 @@ eco: $(ECO_STAMP)
 wire-eco: $(WIRE_ECO_STAMP)
 patch-eco: $(PATCH_ECO_STAMP)
 timing-eco: $(TIMING_ECO_STAMP)
+vt-eco: $(VT_ECO_STAMP)
 final: $(FINAL_STAMP)
 named: $(NAMED_STAMP)
 
@@ -221,7 +225,7 @@ $(CI_LEGAL_STAMP): $(GLOBAL_PLACE_STAMP)
 
 # Detailed route and filler cells
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-route.log; exit 1; }
@@ -236,7 +240,7 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
 # router does not see them (flow/route_wire.tcl). It reads the filled
 # database and writes the one that the final stage reads.
 $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecoround-* $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-eco.log; exit 1; }
@@ -244,7 +248,7 @@ $(ECO_ROUND_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 $(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
-	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecomend-* $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-mend.log; exit 1; }
@@ -256,7 +260,7 @@ $(ECO_MEND_STAMP): $(ECO_ROUND_STAMP)
 # kept (flow/swap_apply.tcl). The wires are those of the mending round, so
 # its SPEF is the new database's.
 $(CLOCK_ECO_STAMP): $(ECO_MEND_STAMP)
-	rm -f $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecoclock-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-clock-eco.log; exit 1; }
 	SWAP_ODB=$(FLOW_RESULTS)/5_4_mend.odb SWAP_LIST=$(FLOW_RESULTS)/5_4_clock_changes.txt SWAP_OUT=$(FLOW_RESULTS)/5_4_clock.odb \
@@ -267,7 +271,7 @@ $(CLOCK_ECO_STAMP): $(ECO_MEND_STAMP)
 	touch $@
 
 $(ECO_STAMP): $(CLOCK_ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-swap.log; exit 1; }
 	SWAP_ODB=$(FLOW_RESULTS)/5_4_clock.odb SWAP_LIST=$(FLOW_RESULTS)/5_5_swaps.txt SWAP_OUT=$(FLOW_RESULTS)/5_5_swap.odb \
@@ -284,7 +288,7 @@ $(ECO_STAMP): $(CLOCK_ECO_STAMP)
 # pass's database is kept as 5_6_wire.odb for the second; a build whose
 # first pass ran before it was kept takes it from 5_route.odb.
 $(WIRE_ECO_STAMP): $(ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_6_wire.odb
+	rm -f $(FLOW_STAMPS)/ecowire-* $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_6_wire.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_wire.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-wire.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-wire.log; exit 1; }
@@ -292,7 +296,7 @@ $(WIRE_ECO_STAMP): $(ECO_STAMP)
 	touch $@
 
 $(PATCH_ECO_STAMP): $(WIRE_ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_7_patch.odb
+	rm -f $(FLOW_STAMPS)/ecopatch-* $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-* $(FLOW_RESULTS)/5_7_patch.odb
 	test -f $(FLOW_RESULTS)/5_6_wire.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_6_wire.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_patch.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-patch.log 2>&1 \
@@ -306,15 +310,33 @@ $(PATCH_ECO_STAMP): $(WIRE_ECO_STAMP)
 # 5_7_patch.odb for it; a build whose second pass ran before that was kept
 # takes it from 5_route.odb.
 $(TIMING_ECO_STAMP): $(PATCH_ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/ecotiming-* $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
 	test -f $(FLOW_RESULTS)/5_7_patch.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_7_patch.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl run \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-timing.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-timing.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_8_timing.odb
+	touch $@
+
+# Routed threshold ECO: the last setup misses at SS, by threshold changes
+# chosen on the timing ECO's extracted parasitics (flow/route_vt.tcl) and
+# made with every wire kept (flow/swap_apply.tcl). The wires are the timing
+# ECO's, so its SPEF stands for the result. The timing ECO keeps its
+# database as 5_8_timing.odb; a build whose timing ECO ran before that was
+# kept takes it from 5_route.odb.
+$(VT_ECO_STAMP): $(TIMING_ECO_STAMP)
+	rm -f $(FLOW_STAMPS)/ecovt-* $(FLOW_STAMPS)/final-*
+	test -f $(FLOW_RESULTS)/5_8_timing.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_8_timing.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl run > $(FLOW_BUILD)/$(FLOW_VARIANT)-vt.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-vt.log; exit 1; }
+	SWAP_ODB=$(FLOW_RESULTS)/5_8_timing.odb SWAP_LIST=$(FLOW_RESULTS)/5_9_vt_changes.txt SWAP_OUT=$(FLOW_RESULTS)/5_route.odb \
+	  openroad -no_init -no_splash -exit flow/swap_apply.tcl >> $(FLOW_BUILD)/$(FLOW_VARIANT)-vt.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(FLOW_VARIANT)-vt.log; exit 1; }
+	cat $(FLOW_REPORTS)/5_9_vt_slack_before.txt $(FLOW_REPORTS)/5_9_vt_slack_after.txt $(FLOW_REPORTS)/5_9_vt.txt
 	touch $@
 
 # Final database, netlist, parasitics, report and GDS
-$(FINAL_STAMP): $(TIMING_ECO_STAMP)
+$(FINAL_STAMP): $(VT_ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(FLOW_BUILD)/$(FLOW_VARIANT)-final.log 2>&1 \
@@ -362,7 +384,7 @@ floorplan-check-demo: $(PLACE_STAMP)
 flow-keys:
 	@echo "views $(VIEWS_KEY) synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) global-place $(GLOBAL_PLACE_KEY) place $(PLACE_KEY)"
 	@echo "cts $(CTS_KEY) global-route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY)"
-	@echo "ecoround $(ECO_ROUND_KEY) ecomend $(ECO_MEND_KEY) ecoclock $(CLOCK_ECO_KEY) eco $(ECO_KEY) ecowire $(WIRE_ECO_KEY) ecopatch $(PATCH_ECO_KEY) ecotiming $(TIMING_ECO_KEY) final $(FINAL_KEY) named $(NAMED_KEY)"
+	@echo "ecoround $(ECO_ROUND_KEY) ecomend $(ECO_MEND_KEY) ecoclock $(CLOCK_ECO_KEY) eco $(ECO_KEY) ecowire $(WIRE_ECO_KEY) ecopatch $(PATCH_ECO_KEY) ecotiming $(TIMING_ECO_KEY) ecovt $(VT_ECO_KEY) final $(FINAL_KEY) named $(NAMED_KEY)"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results/asap7/amla_rre/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \
