@@ -440,11 +440,11 @@ estimate. That covers the RAM read and write paths, the RAM internal clock
 points in the arrival tables and the model arcs through the RAMs. The power
 and IR figures use the memory team's power estimate and are estimates too.
 
-Release 1.1 is signed off by the sign-off command (SIGNOFF PASS), with the
-own clock report's skew at SS open (81.1 ps against 80 ps). Release 1.3
-(record Release 1.3) is laid out anew for two RTL mends of ``ingest_ready``
-and meets that skew (55.2 ps at SS), but is not signed off: setup at SS
-misses by 2.5 ps on two endpoints, which stands in ``signoff/pending``. Its
-pins, outline and RAM placement are those of release 1.1, and every view is
-written again from its database. The targets table in the README, section
+Release 1.3 (record Release 1.3) is signed off by the sign-off command
+(SIGNOFF PASS in the whole sign-off run and in the release run), with
+nothing pending. It is laid out anew for two RTL mends of ``ingest_ready``,
+and its pins, outline and RAM placement are those of release 1.1; every
+view is written again from its database. Release 1.1, signed off before it,
+had the own clock report's skew at SS open (81.1 ps against 80 ps); release
+1.3 meets it (55.2 ps at SS). The targets table in the README, section
 Status, gives the measured figure against every limit.

@@ -6,7 +6,7 @@ Release 1.3
 ===========
 
 Release 1.3 of ``amla_rre`` is the RTL of commit 2cc614d at ``NUM_BINS`` =
-4 and the routed database of the flow of commit ca26178, built from an
+4 and the routed database of the flow of commit 6c1dee0, built from an
 empty build folder in a fresh clone (record Release 1.3 in ``runs/``). The
 pins, the outline, the RAM placement and the hand-off's contents are those
 of release 1.2.
@@ -29,15 +29,17 @@ offset latency (15 cycles, 16 allowed) are unchanged.
 
 The detailed route holds the trunk's neighbours to the kit's spacing table
 (the wire ECO still found four sites and routed them again), the mending
-round also repairs setup on the extracted parasitics, and a routed timing
-ECO ends the flow. ECO 1 is not part of this
-release.
+round also repairs setup on the extracted parasitics, a routed timing ECO
+follows the wire ECO, and a routed threshold ECO ends the flow: it gives
+cells on the last paths under 5 ps of setup at SS a faster threshold,
+chosen on the extracted parasitics, with every wire kept (seven cells in
+this release). ECO 1 is not part of this release.
 
-**Release 1.3 is not signed off.** The whole sign-off run and the release
-run of its database ended with SIGNOFF FAIL on one item: setup at SS in
-``func``, -2.5 ps on two endpoints, which stands in ``signoff/pending``.
-Every other check passes, as do the own checks and the hand-off checks.
-Release 1.1 stays the signed-off release.
+**Release 1.3 is signed off.** The whole sign-off run and the release run
+of its database (flow of commit 6c1dee0) both ended with SIGNOFF PASS, with
+nothing pending. The own checks, the floorplan rules
+and the hand-off checks pass on the same database. It replaces release 1.1 as the
+signed-off release.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ Release 1.1 stays the signed-off release.
    * - Setup at SS, sign-off
      - 0 ps
      - +4.12 ps
-     - -2.45 ps
+     - +5.18 ps
    * - Hold at FF, sign-off
      - 0 ps
      - +7.4 ps

@@ -56,9 +56,10 @@ trunk neighbours at 64 nm and one V1 cut beside a clock gate's pin cut, so
 the routed wire ECO stays in the flow (section Rebuild).
 
 The mending round gained a setup repair at SS on the extracted parasitics
-(commits 08493e2 and 5ab6c82), and a routed timing ECO stage follows
-the wire ECO (commit ad9bc40). Both are described with the runs that called
-for them.
+(commits 08493e2 and 5ab6c82), a routed timing ECO stage follows
+the wire ECO (commit ad9bc40), and a routed threshold ECO stage follows the
+timing ECO (commit 6c1dee0). Each is described with the runs that called
+for it.
 
 Rebuild
 -------
@@ -114,13 +115,21 @@ pinned thread counts (8, and 14 for the routed stages). Wall times:
    * - routed timing ECO (second run)
      - 1,641 s
      - b35d1dc5089e6cfc
+   * - routed threshold ECO
+     - about 100 s
+     - ba6a7e4a597fbaeb
    * - final stage and net names
-     - 515 s and 3 s
-     - e496c1a7f6403ec7, 9abb04957a79766d
+     - 434 s and 2 s
+     - 1f28f4d0ecfd34c8, f07413b8d66d23e6
 
-From the start of synthesis to the net names the clone took 16,337 s of
-wall time (4.5 h), which includes the stopped first form of the mending
-round and the timing ECO's first run.
+From the start of synthesis to the net names of the timing ECO's database
+the clone took 16,337 s of wall time (4.5 h), which includes the stopped
+first form of the mending round and the timing ECO's first run. The
+threshold ECO, the final stage and the net names ran later in the same
+build folder, at commit 6c1dee0, on the timing ECO's database as it was
+(its stage key and every earlier one unchanged). The final stage and net
+names of that database (keys e496c1a7f6403ec7 and 9abb04957a79766d, 515 s
+and 3 s) are replaced.
 
 Placement, tree and global route
 --------------------------------
@@ -228,13 +237,70 @@ margin, changed more cells and routed 45 nets again, left that endpoint at
    u_formatter.out_word[36]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1213.03 1215.48   -2.45 (VIOLATED)
    u_valley.g_pair[1].curvature[18]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1191.47 1192.00   -0.53 (VIOLATED)
 
-The second run's database is the release database. A repair that reads the
-extracted parasitics after each change, or a further round of the timing ECO
-on its own result, is the next step; neither was run.
+The second run's database is the input of the routed threshold ECO.
+
+Routed threshold ECO
+--------------------
+
+Both misses were on paths where a faster threshold of a cell already on
+the path was enough: out_word[36]'s path ran through RVT cells behind an
+``INVx1_ASAP7_75t_R`` with 220 ps of slew at its output, whose load, an
+``OA211x2_ASAP7_75t_R``, took 126.8 ps; curvature[18]'s path was SLVT
+throughout but for its capture flop, an ``SDFHx2_ASAP7_75t_R`` with 29.6
+ps of setup time. The threshold swaps before the wire ECO had not reached
+that flop, and the timing ECO's repair misjudges its own changes (above).
+
+The new stage (``flow/route_vt.tcl``, ``make vt-eco``, commit 6c1dee0)
+loads the timing ECO's database with its extracted parasitics and no
+router or repair, so every slack it reads is on the extracted wires. Each
+step takes the worst setup endpoint at SS under 5 ps and tries, for each
+cell on its worst path, launch and capture flops included, the same cell
+at the next faster threshold and the same width; it keeps the try that
+gains most, provided the worst setup at SS does not fall, hold at FF and
+SS stays at or above its floor (10 ps, or the value before the stage) and
+no slew or capacitance limit is newly broken. The list is applied by
+``flow/swap_apply.tcl`` with every wire kept, so the timing ECO's SPEF
+stands for the result. Its report, ``5_9_vt.txt``::
+
+   setup_margin_ps 5
+   hold_floor_ps 10
+   threshold_changes 7
+   steps 8
+   item before after
+   setup_endpoints_under_margin 7 0
+   hold_wns_fast_ps 10.0 10.0
+   hold_wns_slow_ps 25.9 25.9
+   max_slew_violations 0 0
+   max_capacitance_violations 0 0
+   setup_endpoints_below_zero_after 0
+   endpoints_left:
+   changes:
+   _063928_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L endpoint u_formatter.out_word[36]$_DFFE_PP_/D -2.45 to 14.92 ps, hold 10.0 (FF) 25.9 (SS)
+   u_valley.g_pair\[1\].curvature\[18\]$_DFF_P_ SDFHx2_ASAP7_75t_R SDFHx2_ASAP7_75t_L endpoint u_valley.g_pair[1].curvature[18]$_DFF_P_/D -0.53 to 1.97 ps, hold 10.0 (FF) 25.9 (SS)
+   u_valley.g_pair\[1\].curvature\[17\]$_DFF_P_ SDFHx2_ASAP7_75t_R SDFHx2_ASAP7_75t_L endpoint u_valley.g_pair[1].curvature[17]$_DFF_P_/D 1.36 to 7.80 ps, hold 10.0 (FF) 25.9 (SS)
+   u_valley.g_pair\[1\].curvature\[18\]$_DFF_P_ SDFHx2_ASAP7_75t_L SDFHx2_ASAP7_75t_SL endpoint u_valley.g_pair[1].curvature[18]$_DFF_P_/D 2.02 to 5.18 ps, hold 10.0 (FF) 25.9 (SS)
+   _090082_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L endpoint u_formatter.out_word[345]$_DFFE_PP_/D 3.25 to 23.34 ps, hold 10.0 (FF) 25.9 (SS)
+   _090015_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L endpoint u_formatter.out_word[357]$_DFFE_PP_/D 3.47 to 23.52 ps, hold 10.0 (FF) 25.9 (SS)
+   _090040_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L endpoint u_formatter.out_word[352]$_DFFE_PP_/D 3.75 to 23.80 ps, hold 10.0 (FF) 25.9 (SS)
+   _089987_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L endpoint u_formatter.out_word[361]$_DFFE_PP_/D 4.46 to 24.38 ps, hold 10.0 (FF) 25.9 (SS)
+
+Seven cells changed in eight steps; setup at SS went from -2.45 to +5.0
+ps on the flow's timer (endpoints under 5 ps: 7 to 0), hold stayed +10.0
+ps at FF and +25.9 ps at SS, and no slew or capacitance limit was broken
+before or after. The final stage's own report gives setup +5.2 ps at SS
+and hold +7.8 ps at FF, the latter on input ports' paths
+(``program_in[192]`` to its first-stage flop) that the stage did not
+touch and that sign-off reads at +10.0 ps or more; the cause of that
+difference was not looked into.
+
+A first form of the stage read the worst path's points after another
+timing query had freed the path, and the session stopped with a
+segmentation fault in its second step; the stage now reads each path whole
+before any other query.
 
 
-Sign-off run and release run
-----------------------------
+First sign-off run and release run, on the timing ECO's database
+------------------------------------------------------------------
 
 The clone ran at commit ca26178 from the timing ECO on; every earlier stage
 kept its key from the commits named above, so a build of ca26178 gives the
@@ -248,8 +314,8 @@ them. Both runs ended::
    SIGNOFF FAIL amla_rre (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL amla_rre (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The pending list was empty when the runs started; the setup miss now stands
-in it. Figures of the sign-off run (``runs/signoff.csv`` holds those that it
+The pending list was empty when the runs started; the setup miss then
+stood in it (commit 93511c8) until the threshold ECO below. Figures of the sign-off run (``runs/signoff.csv`` holds those that it
 records):
 
 .. list-table::
@@ -257,7 +323,7 @@ records):
 
    * - Figure
      - Release 1.2 (5f97981)
-     - Release 1.3
+     - Release 1.3, timing ECO's database
    * - Setup SS / TT / FF (``func``)
      - +4.12 / +105.4 / +153.1 ps
      - -2.45 / +111.3 / +170.3 ps
@@ -297,6 +363,64 @@ stand-alone SDC -2.45 ps at SS, as in the project's) and the model check
 pass; the largest model difference is clock-to-output on
 ``program_out[1]``, 4.6 ps early at SS and 5.2 ps at FF.
 
-Not run: a sign-off run after the setup miss was put on the pending list,
-and the repair that reads the extracted parasitics again after each
-change.
+Not run then: a sign-off run after the setup miss was put on the pending
+list.
+
+Sign-off run and release run of the release database
+----------------------------------------------------
+
+The release database is the threshold ECO's (commit 6c1dee0 in the same
+clone). With the pending list emptied (commit d3286a9), the whole sign-off
+run (``make signoff``, ``--record``, about 1,720 s) and the release run
+(``--release``, 1,741 s) ran side by side on the net-named database, and
+both ended::
+
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS amla_rre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS amla_rre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Timing ECO's database
+     - Release database
+   * - Setup SS / TT / FF (``func``)
+     - -2.45 / +111.3 / +170.3 ps
+     - +5.18 / +113.2 / +172.2 ps
+   * - Setup SS (``shift``)
+     - +493.2 ps
+     - +493.2 ps
+   * - Hold FF / TT / SS
+     - +10.0 / +16.4 / +25.9 ps
+     - +10.0 / +16.4 / +25.9 ps
+   * - Clock skew (sign-off) / port register skew
+     - 51.6 / 25.7 ps
+     - 51.6 / 25.7 ps
+   * - Clock-pin slew, TT
+     - 42.1 ps
+     - 42.1 ps
+   * - IR drop, VDD at SS
+     - 2.12% (13.4 mV)
+     - 2.12% (13.4 mV)
+   * - Power, sign-off workload
+     - 117.1 mW
+     - 117.1 mW
+   * - Placed cells / utilization / wire length
+     - 63,067 / 53.9% / 620,071 um
+     - 63,067 / 53.9% / 620,071 um
+   * - DRC / router violations
+     - 0 judged / 0
+     - 0 judged / 0
+
+After the sign-off run, ``make signoff`` ran the own checks, the floorplan
+rules and ``make handoff`` on the same database, and all passed: scan shift
+through 16 chains of 256 bits, four-state reset, hold buffers 3.55% of the
+cell area, SLVT 8.68% of cells (5,477 of 63,067), utilization 52.30% on the
+placed database, the own clock report in both modes (``core_clk`` at SS:
+insertion 326.1 ps, skew 55.2 ps; at FF: 198.5 ps and 50.5 ps with the RAM
+points), ``check_floorplan: all rules met``, the LEF check, the SDC check
+(worst setup in the stand-alone SDC +5.18 ps at SS, as in the project's)
+and the model check (the largest difference is clock-to-output on
+``program_out``, 4.6 ps early at SS and 5.2 ps at FF, as before the
+threshold ECO).

@@ -56,3 +56,5 @@ patch-eco-1.3,5ab6c82,routed wire ECO second pass,4,,-9.5,-17.2,9.7,,0,42842,,re
 timing-eco-1.3-first,ad9bc40,routed timing ECO,4,,-0.5,-0.5,10.0,,0,42842,,release_1_3.rst
 timing-eco-1.3,58d6db3,routed timing ECO,4,,-2.5,-3.0,10.0,,0,42842,,release_1_3.rst
 signoff-1.3,ca26178,sign-off,4,63067,-2.45,-3.0,10.0,,0,42842,53.9,release_1_3.rst
+vt-eco-1.3,6c1dee0,routed threshold ECO,4,,5.0,0.0,10.0,,0,42842,,release_1_3.rst
+signoff-1.3-vt,6c1dee0,sign-off,4,63067,5.18,0.0,10.0,,0,42842,53.9,release_1_3.rst

@@ -9,8 +9,8 @@ amla_rre,exceptions,14
 amla_rre,hold_slack_ns,0.010009
 amla_rre,max_delays_ns,0.943
 amla_rre,period_ns,0.943
-amla_rre,power_mw,117.131
-amla_rre,setup_slack_ns,-0.002455
+amla_rre,power_mw,117.132
+amla_rre,setup_slack_ns,0.005175
 amla_rre,synth_cells,55648
 amla_rre,timed_endpoints,35904
 amla_rre,wire_length_um,620071

@@ -13,8 +13,8 @@ standard cells at 1.06 GHz (943 ps).
 
 ![Routed amla_rre, release 1.3](runs/final_release_1_3.png)
 
-(The routed database of release 1.3, from the rebuild of commit ca26178 in
-record `runs/release_1_3.rst`, drawn by `make final-picture`: plane
+(The routed database of release 1.3, from the rebuild in record
+`runs/release_1_3.rst` at commit 6c1dee0, drawn by `make final-picture`: plane
 RAMs in grey in the north and south rows with their halos, the reference RAM
 at the east end of the central band, standard cells (blue), flops (orange),
 buffers (green), the `core_clk` trunk's routed wires (purple: root, center,
@@ -28,43 +28,46 @@ architecture in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1, commit 14711ea, stays the signed-off release: its whole
-sign-off run and its release run ended with SIGNOFF PASS (record
-`runs/release_1_1.rst`), with the own clock report's skew at SS open (81.1
-ps against 80 ps). Release 1.2 (commit 4368c68) was never signed off, and
-its database is not rebuilt any more.
+Release 1.3 is the signed-off release. It is the RTL of commit 2cc614d at
+`NUM_BINS` = 4, laid out anew from an empty build folder in a fresh clone,
+with the flow of commit 6c1dee0 (record `runs/release_1_3.rst`). Its RTL
+keeps `ingest_ready` high through a job that goes past its 2,560th beat
+after a plane-order error, and lets the next job start a few cycles after
+the last read while the decoder still holds the job's tail (STATUS bit 1
+stays high until the last decoder beat is taken). The whole sign-off run
+and the release run of its database both ended with **SIGNOFF PASS** (28
+and 29 checks pass, the rest not applicable), with the pending list empty.
+Every own check, the floorplan rules and every hand-off check pass on that
+database.
+The table below is from those runs, the own checks and `make handoff` on
+that database.
 
-Release 1.3 is the RTL of commit 2cc614d at `NUM_BINS` = 4, laid out anew
-from an empty build folder in a fresh clone at commit ca26178 (record
-`runs/release_1_3.rst`). Its RTL keeps `ingest_ready` high through a job
-that goes past its 2,560th beat after a plane-order error, and lets the
-next job start a few cycles after the last read while the decoder still
-holds the job's tail (STATUS bit 1 stays high until the last decoder beat
-is taken). **It is not signed off.** The whole sign-off run and the
-release run of its database ended with SIGNOFF FAIL on one item only: setup
-at SS in `func` misses by 2.5 ps on two endpoints (27 and 28 checks pass).
-Every own check and every hand-off check passes. The table below is from
-those runs, the own checks and `make handoff` on that database.
+Release 1.1 (commit 14711ea) was the signed-off release before; its own
+clock report's skew at SS was open (81.1 ps against 80 ps). Release 1.2
+(commit 4368c68) was never signed off, and neither database is rebuilt any
+more.
 
 The die is 260.010 x 173.340 um (45,070 um2, 3:2) around the frozen core of
 253.476 x 169.020 um, with the core's origin at (3.240, 2.160) um. The flow
-after detailed route has seven stamped steps: a routed ECO round (output
+after detailed route has eight stamped steps: a routed ECO round (output
 buffers moved to their pins, repair, a whole new route), a mending round
 (slew, setup and hold repair on the extracted parasitics, new routes for
 its changed nets alone), a routed clock ECO (threshold changes of clock
 cells that trim the skew, every wire kept), threshold swaps that aim at 5
 ps of setup at SS, the two passes of the routed wire ECO, which route again
 the wires that break the kit's spacing and V1 corner rules where the router
-does not see them, and a routed timing ECO for the last setup and slew
-misses on the extracted parasitics (input buffers moved to their pins,
-repair, new routes for the changed nets alone).
+does not see them, a routed timing ECO for the last setup and slew misses
+on the extracted parasitics (input buffers moved to their pins, repair,
+new routes for the changed nets alone), and a routed threshold ECO that
+gives cells on the last paths under 5 ps of setup at SS a faster
+threshold, chosen on the extracted parasitics with every wire kept.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.3 (ca26178), sign-off run |
+| die area, die ratio | 45,071 um2, 3:2 | 45,070.1 um2, 260.010 x 173.340 um | release 1.3 (6c1dee0), sign-off run |
 | utilization of the core | 52% | 52.30% (own check, placed database), 53.9% with the ECO's cells (sign-off) | same |
 | floorplan, pin and scan rules | all met | all met, 16 chains | same, placed database |
-| setup, SS | 0 ps or better | **-2.5 ps** on 2 of 17,206 endpoints (open); TT +111.3 ps, FF +170.3 ps, `shift` +493.2 ps at SS; flow's timer -2.5 ps | same, sign-off run |
+| setup, SS | 0 ps or better | +5.2 ps; TT +113.2 ps, FF +172.2 ps, `shift` +493.2 ps at SS; flow's timer +5.0 ps | same, sign-off run |
 | hold, FF | 0 ps or better | +10.0 ps (TT +16.4 ps, SS +25.9 ps) | same |
 | clock insertion / skew, SS, own clock report | 350 ps / 80 ps | 326.1 ps / 55.2 ps, both modes | same database, own checks |
 | clock skew, FF, with RAM points | 80 ps | 50.5 ps | same |
@@ -91,22 +94,25 @@ repair, new routes for the changed nets alone).
 All timing and power figures that touch the RAMs rest on typical-only
 views and are estimates.
 
-Open (in `signoff/pending`): setup at SS, -2.45 ps at
-`u_formatter.out_word[36]` (from the classifier flop of lane 12) and -0.53
-ps at `u_valley.g_pair[1].curvature[18]`. The threshold swaps left -9.5 ps;
-the routed timing ECO, which repairs on the extracted parasitics and routes
-the changed nets again, met its margin on its own timer in two runs (5 and
-12 ps), but its repair estimates the nets of every cell that it changes
-from placement, and the extracted result came out at -0.5 and -2.5 ps
-(record `runs/release_1_3.rst`, section Routed steps). A repair that reads
-the extracted parasitics again after each change is the next step.
+Nothing is open in `signoff/pending`. Closed by release 1.3: both RTL
+faults, with a bench test for each (commit 3c12c3c) that fails on the RTL
+of release 1.2; the own clock report's skew (55.2 ps at SS, 50.5 ps at FF);
+the trunk spacing and V1 sites of the wire ECO (0 left by both lists, and
+the sign-off routing and DRC checks pass); the input port slew (an input
+buffer 138 um from its pin, moved next to it by the timing ECO); and setup
+at SS. The timing ECO's repair estimates the nets of each cell that it
+changes from placement, and left -2.45 ps once extracted; the threshold
+ECO after it changed seven cells on the extracted parasitics (one OA211x2
+on that path, two valley capture flops, four more OA211x2) and reached
++5.0 ps on the flow's timer, +5.18 ps at sign-off (record
+`runs/release_1_3.rst`, section Routed threshold ECO).
 
-Closed by release 1.3: both RTL faults, with a bench test for each
-(commit 3c12c3c) that fails on the RTL of release 1.2; the own clock report's
-skew (55.2 ps at SS, 50.5 ps at FF); the trunk spacing and V1 sites of the
-wire ECO (0 left by both lists, and the sign-off routing and DRC checks
-pass); the input port slew (an input buffer 138 um from its pin, moved next
-to it by the timing ECO).
+Weaknesses that stay: the ECO round and the mending round each lose setup
+between their repair's estimates and the extracted routes (150 ps and 48
+ps in this rebuild), which the later steps win back; the final stage's own
+report reads hold at FF 2.2 ps lower (+7.8 ps, on input ports' paths) than
+sign-off does, for a cause not looked into; and `flow/route_timing.tcl`
+repeats the mending round's detailed-route retry loop.
 
 The RTL's mutant check passes (30 of 30, and 18 of 20 in control logic).
 Two control mutants survive (release 1.2 also had 18 of 20), and no bench
@@ -170,7 +176,7 @@ SIGNOFF PASS.
 | `make flow-keys` | the content key of each flow stage |
 | `make final-picture` | the routed block with its RAMs, cells and clock trunk, as in the picture above |
 | `make signoff` | the whole flow, the whole sign-off run (which records its figures in `runs/signoff.csv`), then `make own-checks`, the floorplan rules on the placed database and `make handoff`, and fails if any fails |
-| `make wire-eco`, `make patch-eco`, `make timing-eco` | the two passes of the routed wire ECO and the routed timing ECO, through the stages before them |
+| `make wire-eco`, `make patch-eco`, `make timing-eco`, `make vt-eco` | the two passes of the routed wire ECO, the routed timing ECO and the routed threshold ECO, through the stages before them |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, stand-alone SDC, pin table and clock arrival tables, with their checks |
 | `make own-checks` | the project's own checks: scan shift through all 16 chains, four-state reset, hold-buffer area, SLVT share and clock insertion and skew on the final database, utilization on the placed one |
 | `make global-place-check` | constraints of both modes (unmatched objects, unconstrained endpoints), macro legality and supply connections on the global-placement database |
