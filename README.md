@@ -134,10 +134,10 @@ there), where its layout stage had not yet run through its route.
 placement. The floorplan, pin and scan rules are held there to the global
 placement made legal without the placement stage's repair, and `make
 signoff` holds the flow's placed database to the same rules. A clean clone
-of commit a722560 with an empty build folder and an empty HOME passed
-`.ci/run` in 789 s (13.2 minutes) with nothing else running on the 15-core
-machine, within the aim of 20 minutes; later commits change the README
-only. The global-placement check leaves out, in `shift`, 5,888 endpoints
+of commit d3286a9 with an empty build folder and an empty HOME passed
+`.ci/run` in 1,082 s (18.0 minutes) at nice 19, its first six minutes
+beside the hand-off run, within the aim of 20 minutes (commit a722560 took
+789 s on the idle machine); later commits change documents only. The global-placement check leaves out, in `shift`, 5,888 endpoints
 behind clock gates held open by `scan_en` and 2,183 scan data inputs,
 which OpenSTA does not time there. Sign-off's own `constrained` check
 covers both modes on the routed block.
